@@ -2,6 +2,14 @@ include = "signoff/yotei_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# aclk is clk divided by two outside the block with rising edges aligned, and
+# the tester drives the five scan clocks at one period with fixed offsets.
+# Both groups keep a fixed phase, and the SDC times the paths between them.
+related_clocks = [
+  ["aclk", "clk"],
+  ["scan_clk_top", "scan_clk_eq0", "scan_clk_eq1", "scan_clk_eq2", "scan_clk_eq3"],
+]
+
 name = "yotei_top-$variant"
 
 # The shift power case is the variant shift:
@@ -59,11 +67,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# Register port
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte offset inside a 32-bit register, every register sits on a 4-byte boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "protection and write strobes are ignored, every write writes the whole register"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a writable bit above 15, and unused bits read 0"
+
+# Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "aresetn", "trst_n"]
+from = ["rst_n", "aresetn"]
 modes = ["func", "mbist"]
-reason = "outside reset pins, each taken by a synchronizer of its own domain"
+reason = "outside reset pins, each taken by a reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["capture"]
+reason = "scan mode replaces each reset synchronizer's output with its raw pin, which the tester holds still through the capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST clears the test access port and its status synchronizers directly. It changes only with tck, like tms, and its recovery is timed against tck"
+
+# Test access port
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_request"]
+to = ["u_tap_request_sync.stage1"]
+reason = "MBIST request, a tck flop held until the core answers, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_status_sync[*].u_sync.d"]
+to = ["g_status_sync[*].u_sync.stage1"]
+reason = "MBIST status, levels that hold for many tck cycles, into one two-flop synchronizer a bit on tck"
 
 # Port environment of every mode: the neighbours' drive and load
 [[timing.port]]

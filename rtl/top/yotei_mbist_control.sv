@@ -16,6 +16,7 @@ module yotei_mbist_control (
 
   output logic         busy,
   output logic         status_done,
+  output logic         status_fail,
   output logic [5:0]   fail_map,
 
   output logic         partition_start,
@@ -32,22 +33,28 @@ module yotei_mbist_control (
 );
 
   // Partition results
+  // The summary fail bit is a register of its own, not an OR of the map,
+  // because it crosses to tck through a synchronizer. It takes the
+  // partitions' fails on the same edge as the map, and the engine's map
+  // one cycle after its own register, still ahead of status_done.
   logic [3:0] partition_done_q;
   logic [3:0] partition_fail_q;
+  logic [1:0] engine_fail_map;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_done_q <= '0;
       partition_fail_q <= '0;
+      status_fail <= 1'b0;
     end else begin
       partition_done_q <= partition_done;
       partition_fail_q <= partition_fail;
+      status_fail <= |{partition_fail, engine_fail_map};
     end
   end
 
   // Delay-line engine
   logic       engine_done;
-  logic [1:0] engine_fail_map;
 
   yotei_mbist_engine #(
     .WIDTH  (64),

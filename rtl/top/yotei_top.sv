@@ -171,6 +171,7 @@ module yotei_top (
   logic         mbist_busy;
   logic         mbist_done;
   logic [5:0]   mbist_fail_map;
+  logic         mbist_fail;
   logic [3:0]   cfg_req;
   logic         cfg_we;
   logic [12:0]  cfg_addr;
@@ -222,7 +223,8 @@ module yotei_top (
   logic       tap_request;
   logic       tap_request_clk;
 
-  assign mbist_status = {mbist_fail_map, |mbist_fail_map, mbist_done};
+  // Every bit leaves a register, since the synchronizers sample them on tck
+  assign mbist_status = {mbist_fail_map, mbist_fail, mbist_done};
 
   for (genvar i = 0; i < 8; i++) begin : g_status_sync
     yotei_sync u_sync (
@@ -276,6 +278,7 @@ module yotei_top (
     .channel_idle    (channel_idle),
     .busy            (mbist_busy),
     .status_done     (mbist_done),
+    .status_fail     (mbist_fail),
     .fail_map        (mbist_fail_map),
     .partition_start (mbist_partition_start),
     .partition_done  (mbist_partition_done),
