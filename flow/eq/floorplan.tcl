@@ -25,10 +25,13 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the macros and the placed cells at 54% utilization. The
-# cells grow by about 18% through the clock tree and timing repair after
-# this point, so the synthesized area with scan flops is scaled by 1.18. The
-# die is 1.25 times as wide as it is tall, with a two-row margin.
+# The core holds the macros and the routed cells at 54% utilization. The
+# cells grow by about a quarter after this point, through port and repair
+# buffers, the clock tree, hold buffers and antenna diodes: from 319,485 um2
+# synthesized with scan flops to 403,456 um2 routed in run R05, 1.26 times,
+# which gave 55.9% on a core sized for 1.18. The synthesized area with scan
+# flops is scaled by 1.25. The die is 1.25 times as wide as it is tall,
+# with a two-row margin.
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set cell_area 0.0
 set macro_area 0.0
@@ -43,7 +46,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * 1.18 + $macro_area) / 0.54}]
+set core_area [expr {($cell_area * 1.25 + $macro_area) / 0.54}]
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {16 * $site_width}]

@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 # Diodes at the inputs
 # The top's router sees the partition through an abstract without antenna
 # data, so a long top-level net can charge an input buffer's gate here
-# unseen. Every input net gets a diode beside its buffer.
+# unseen. Every input net gets a diode beside its buffer. The diodes are
+# numbered, since a port's bit in an instance name does not survive the
+# path to sign-off's power and parasitics checks.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
@@ -19,7 +22,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$sink eq ""} continue
-  set diode [odb::dbInst_create $block $diode_master input_diode_[$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
   [$diode findITerm A] connect $net
   lassign [[$sink getInst] getLocation] x y
   $diode setLocation $x $y
@@ -27,30 +30,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Macro input drivers
-# Extraction read up to 0.66 ns of slew at macro data pins that a drive-1
-# gate reaches over a few tens of um (limit 0.6 ns), and repair_design
-# sizes no driver for a load pin's slew. Every drive-1 driver of a macro
-# input takes its drive-2 twin where the kit has one.
-set db [ord::get_db]
-set resized 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set gate [$driver getInst]
-    set master [[$gate getMaster] getName]
-    if {![regsub {_1$} $master {_2} stronger]} continue
-    set twin [$db findMaster $stronger]
-    if {$twin ne "NULL"} {
-      $gate swapMaster $twin
-      incr resized
-    }
-  }
-}
-puts "Resized $resized macro input drivers"
+source $::env(FLOW_SCRIPTS)/macro_drivers.tcl
+strengthen_macro_drivers RM_IHPSG13_1P_256x48_c2_bm_bist
 global_connect
 detailed_placement
 

@@ -114,9 +114,12 @@ proc flop_output {block flop} {
   return $net
 }
 
-# The RTL ties scan outputs low. The tie goes, and the port joins the
-# chain's last Q net.
+# The RTL ties scan outputs low. The tie goes, and the port is driven by a
+# buffer of its own from the chain's last Q net, so that the neighbour sees
+# one known cell as at every other output. The buffer starts at the point
+# of the core nearest the port and is legalized with the rest.
 proc attach_scan_out {block port net} {
+  set name [$port getName]
   set old [$port getNet]
   $port disconnect
   foreach iterm [$old getITerms] {
@@ -128,5 +131,19 @@ proc attach_scan_out {block port net} {
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
   }
-  $port connect $net
+  set port_net [$block findNet $name]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $name]
+  }
+  $port connect $port_net
+  regexp {\[(\d+)\]} $name -> bit
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$bit]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
