@@ -74,13 +74,14 @@ $(EQ)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(EQ_MACRO)_fast_1p32V_m55C.l
 
 # These stages run on eight threads. The count is fixed like the kit's,
 # since results depend on it, and kept from the stages before them.
-EQ_BACK_STAGES := $(foreach stage,5_1_cts 5_2_route 5_3_droute 6_final,$(EQ)/$(stage).hash $(EQ)/$(stage).odb)
+EQ_BACK_STAGES := $(foreach stage,5_1_cts 5_2_route 5_3_droute 5_4_eco 6_final,$(EQ)/$(stage).hash $(EQ)/$(stage).odb)
 $(EQ_BACK_STAGES): private export THREADS := 8
 
-.PHONY: eq-cts eq-route eq-droute eq-final eq-gds
+.PHONY: eq-cts eq-route eq-droute eq-eco eq-final eq-gds
 eq-cts: $(EQ)/5_1_cts.odb
 eq-route: $(EQ)/5_2_route.odb
 eq-droute: $(EQ)/5_3_droute.odb
+eq-eco: $(EQ)/5_4_eco.odb
 eq-final: $(EQ)/6_final.odb
 eq-gds: $(EQ)/6_final.gds
 
@@ -90,22 +91,28 @@ $(EQ)/5_1_cts.odb: $(EQ)/5_1_cts.hash
 	$(call run_stage,$(OPENROAD) flow/eq/cts.tcl,$(EQ)/5_1_cts.log)
 
 $(EQ)/5_2_route.hash: $(EQ)/5_1_cts.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/eq/global_route.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+	@$(STAGE_HASH) $@ $< flow/eq/global_route.tcl flow/scripts/macro_drivers.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(EQ)/5_2_route.odb: $(EQ)/5_2_route.hash
 	$(call run_stage,$(OPENROAD) flow/eq/global_route.tcl,$(EQ)/5_2_route.log)
 
 $(EQ)/5_3_droute.hash: $(EQ)/5_2_route.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/scripts/detail_route.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+	@$(STAGE_HASH) $@ $< flow/scripts/detail_route.tcl flow/scripts/route_antennas.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(EQ)/5_3_droute.odb: $(EQ)/5_3_droute.hash
 	$(call run_stage,$(OPENROAD) flow/scripts/detail_route.tcl,$(EQ)/5_3_droute.log)
 
+# Timing ECO on the routed database against sign-off's extraction
+$(EQ)/5_4_eco.hash: $(EQ)/5_3_droute.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_antennas.tcl $(EQ_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+$(EQ)/5_4_eco.odb: $(EQ)/5_4_eco.hash
+	$(call run_eco,$(EQ))
+
 # The final stage also writes the netlist, DEF, SPEF and picture
-$(EQ)/6_final.hash: $(EQ)/5_3_droute.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl $(EQ_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
+$(EQ)/6_final.hash: $(EQ)/5_4_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(EQ_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(EQ)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(EQ)/6_final.odb: $(EQ)/6_final.hash
 	$(call run_stage,$(OPENROAD) flow/scripts/final.tcl,$(EQ)/6_final.log)
-$(EQ)/6_final.v $(EQ)/6_final.def $(EQ)/6_final.spef: $(EQ)/6_final.odb ;
+$(EQ)/6_final.v $(EQ)/6_final.def $(EQ)/6_final.spef $(EQ)/6_final_slow.spef $(EQ)/6_final_fast.spef: $(EQ)/6_final.odb ;
 
 # GDS
 # KLayout reads the DEF with the kit's LEFs and merges the cells' and the

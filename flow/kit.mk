@@ -23,6 +23,12 @@ STAGE_HASH := flow/scripts/stage_hash.sh
 # log's tail if it fails
 run_stage = /usr/bin/time -f %e -o $(basename $(2)).seconds $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# Runs the timing ECO stage. Status 3 means the repair was abandoned, and the
+# routed database passes on as the stage's output; its summary gives why.
+run_eco = /usr/bin/time -f %e -o $(1)/5_4_eco.seconds $(OPENROAD) flow/scripts/eco.tcl > $(1)/5_4_eco.log 2>&1; \
+  status=$$?; if [ $$status -eq 3 ]; then cp $(1)/5_3_droute.odb $(1)/5_4_eco.odb; \
+  elif [ $$status -ne 0 ]; then tail -40 $(1)/5_4_eco.log; exit 1; fi
+
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE

@@ -1,7 +1,8 @@
 # Final database, netlist, DEF, parasitics and reports of a level
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-load_back_end_stage $::env(STAGE_DIR)/5_3_droute.odb 1
+source $::env(FLOW_SCRIPTS)/extract.tcl
+load_back_end_stage $::env(STAGE_DIR)/5_4_eco.odb 1
 set block [ord::get_db_block]
 set final $::env(STAGE_DIR)/6_final
 
@@ -21,14 +22,8 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical_only $final.v
 
-# Extraction
-# One set of rules from the kit, read for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $final.spef
-}
+# Extraction, nominal for the hand-off and scaled for each corner's reports
+extract_corners $final
 
 # Timing in functional mode proper, setup at slow and hold at both corners
 set_case_analysis 0 [get_ports {scan_mode scan_en}]

@@ -47,7 +47,8 @@ proc load_stage {odb} {
 
 # From the clock tree on, hold is repaired and reported at the fast corner
 # too, so both corners are loaded. Port budgets follow the built tree.
-proc load_back_end_stage {odb tree_built} {
+# A mode other than the functional one keeps its own case analysis.
+proc load_back_end_stage {odb tree_built {sdc ""}} {
   define_corners slow fast
   foreach corner {slow fast} {
     set libs [string toupper $corner]
@@ -58,8 +59,12 @@ proc load_back_end_stage {odb tree_built} {
   }
   read_db $odb
   set ::clock_tree_built $tree_built
-  read_constraints $::env(SDC_FUNC)
-  unset_case_analysis [get_ports {scan_mode scan_en}]
+  if {$sdc eq ""} {
+    read_constraints $::env(SDC_FUNC)
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+  } else {
+    read_constraints $sdc
+  }
   source $::env(KIT_DIR)/setRC.tcl
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
   set_thread_count $::env(THREADS)
