@@ -19,6 +19,7 @@ TOP_KIT := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(KIT_DIR)/setRC.tcl \
 TOP_EQ := $(TOP_BUILD)/yotei_eq
 TOP_EQ_SOURCE ?= build/yotei_eq/6_final.odb
 TOP_EQ_SPEF ?= $(basename $(TOP_EQ_SOURCE)).spef
+TOP_EQ_SPEFS := $(TOP_EQ_SPEF) $(foreach corner,slow fast,$(basename $(TOP_EQ_SPEF))_$(corner).spef)
 TOP_EQ_LEF ?= $(TOP_EQ)/yotei_eq.lef
 TOP_EQ_LIB ?= $(TOP_EQ)/yotei_eq_slow.lib
 TOP_EQ_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -73,8 +74,8 @@ $(TOP_EQ_VIEWS): export EQ_ODB := $(TOP_EQ_SOURCE)
 $(TOP_EQ_VIEWS): export STAGE_DIR := $(TOP_EQ)
 $(TOP_EQ_VIEWS): export SRAM_LIB_DIR := $(SRAM_LIB_DIR)
 $(TOP_EQ_VIEWS): export EQ_SPEF := $(TOP_EQ_SPEF)
-$(TOP_EQ)/abstract.hash: $(TOP_EQ_SOURCE) $(TOP_EQ_SPEF) FORCE | $(TOP_EQ)
-	@$(STAGE_HASH) $@ $< $(TOP_EQ_SPEF) flow/top/abstract.tcl $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/lef/$(TOP_EQ_MACRO).lef \
+$(TOP_EQ)/abstract.hash: $(TOP_EQ_SOURCE) $(TOP_EQ_SPEFS) FORCE | $(TOP_EQ)
+	@$(STAGE_HASH) $@ $< $(TOP_EQ_SPEFS) flow/top/abstract.tcl $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/lef/$(TOP_EQ_MACRO).lef \
 	  $(TOP_EQ_CORNER_LIBS)
 $(TOP_EQ)/yotei_eq.lef: $(TOP_EQ)/yotei_eq_slow.lib ;
 $(TOP_EQ)/yotei_eq_%.lib: $(TOP_EQ)/abstract.hash
@@ -113,7 +114,7 @@ $(TOP_BUILD)/%: export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V
 $(TOP_BUILD)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 $(TOP_EQ)/yotei_eq_%.latency: $(TOP_EQ)/yotei_eq_%.lib ;
 
-TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_2_route 5_3_droute 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
+TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
 $(TOP_BACK_STAGES): private export THREADS := 8
 
 .PHONY: top-cts
@@ -124,15 +125,23 @@ $(TOP_BUILD)/5_1_cts.hash: $(TOP_BUILD)/4_place.odb $(TOP_EQ_VIEWS) FORCE
 $(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_1_cts.hash
 	$(call run_stage,env EQ_LATENCY_SLOW=$$(cat $(TOP_EQ)/yotei_eq_slow.latency) $(OPENROAD) flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
 
+# Hold in scan shift, with the shift constraints alone
+$(TOP_BUILD)/%: export SDC_SHIFT := constraints/yotei_top_shift.sdc
+$(TOP_BUILD)/5_1_shift.hash: $(TOP_BUILD)/5_1_cts.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/top/shift_hold.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+$(TOP_BUILD)/5_1_shift.odb: $(TOP_BUILD)/5_1_shift.hash
+	$(call run_stage,$(OPENROAD) flow/top/shift_hold.tcl,$(TOP_BUILD)/5_1_shift.log)
+
 .PHONY: top-route
 top-route: $(TOP_BUILD)/5_2_route.odb
-$(TOP_BUILD)/5_2_route.hash: $(TOP_BUILD)/5_1_cts.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/top/global_route.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+$(TOP_BUILD)/5_2_route.hash: $(TOP_BUILD)/5_1_shift.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/top/global_route.tcl flow/scripts/macro_drivers.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.hash
 	$(call run_stage,$(OPENROAD) flow/top/global_route.tcl,$(TOP_BUILD)/5_2_route.log)
 
-.PHONY: top-droute top-final top-gds
+.PHONY: top-droute top-eco top-final top-gds
 top-droute: $(TOP_BUILD)/5_3_droute.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -140,17 +149,24 @@ top-gds: $(TOP_BUILD)/6_final.gds
 # markers left after 30 minutes.
 $(TOP_BUILD)/%: export DROUTE_END_ITER := 40
 $(TOP_BUILD)/5_3_droute.hash: $(TOP_BUILD)/5_2_route.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/scripts/detail_route.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	@$(STAGE_HASH) $@ $< flow/scripts/detail_route.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
 	  DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(TOP_BUILD)/5_3_droute.odb: $(TOP_BUILD)/5_3_droute.hash
 	$(call run_stage,$(OPENROAD) flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_3_droute.log)
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
+# Timing ECO on the routed database against sign-off's extraction
+$(TOP_BUILD)/5_4_eco.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.hash
+	$(call run_eco,$(TOP_BUILD))
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_4_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(TOP_BUILD)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call run_stage,$(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
-$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
+$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef: $(TOP_BUILD)/6_final.odb ;
 
 # GDS
 # The partition's own layout is merged in for its abstract.

@@ -22,8 +22,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# The partition's extraction comes with a copy for the slow and for the
+# fast corner, whose wire capacitance is scaled as sign-off scales it
 if {[info exists ::env(EQ_SPEF)]} {
-  read_spef $::env(EQ_SPEF)
+  set spef $::env(EQ_SPEF)
+  if {$corner ne "typ"} {
+    set spef [file rootname $spef]_$corner.spef
+  }
+  read_spef $spef
 } elseif {$placed} {
   estimate_parasitics -placement
 }

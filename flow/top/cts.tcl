@@ -146,6 +146,73 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -sink_clustering_enable -s
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Fanout and slew on the tree
+# The tree builder still gave three of its branching buffers 16 loads. Each
+# such buffer gets a twin on the same input, which takes the eastern half
+# of the loads, so every branch keeps its depth. Leaf buffers whose flops
+# see more than 0.22 ns of clock slew at the slow corner (about 130 ps at
+# the typical corner, where the limit is 150 ps) take the next drive.
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+}
+set block [ord::get_db_block]
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate [$driver getInst]
+  set master [$gate getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set loads [input_loads $net]
+  if {[llength $loads] <= 8} continue
+  set input [[$gate findITerm A] getNet]
+  if {[llength [input_loads $input]] >= 8} {
+    error "[$gate getName] drives [llength $loads] clock loads and its input net has no room for a twin"
+  }
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set twin [odb::dbInst_create $block $master [$gate getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [[lindex $ranked end 1] getAvgXY] found x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  incr twins
+}
+puts "Clock buffers twinned for fanout: $twins"
+estimate_parasitics -placement
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate [$driver getInst]
+  set master [[$gate getMaster] getName]
+  if {![dict exists $stronger $master]} continue
+  set worst 0.0
+  foreach iterm [input_loads $net] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > 0.22} {
+    $gate swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr upsized
+  }
+}
+puts "Clock buffers upsized for slew: $upsized"
+detailed_placement
+estimate_parasitics -placement
 write_db $::env(STAGE_DIR)/5_1_cts_tree.odb
 
 # Balance

@@ -113,7 +113,11 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set macro_height [ord::dbu_to_microns [[[lindex $delay_line 0] getMaster] getHeight]]
 set band_height [expr {42 * $row_height}]
-set lower_macro_y [expr {$core_bottom + 4 * $row_height}]
+# The strip under the lower macro holds the buses' climb from their Metal4
+# pins to TopMetal1, which alone crosses the macro clear of its Metal5
+# supply straps. Four rows left the router 33 markers and 16 shorts there
+# after 40 iterations (run R08), so the strip is 16 rows deep.
+set lower_macro_y [expr {$core_bottom + 16 * $row_height}]
 set upper_macro_y [expr {$lower_macro_y + $macro_height + $band_height}]
 set upper_macro_y [expr {round($upper_macro_y / $row_height) * $row_height}]
 lassign $delay_line tracks_low tracks_high

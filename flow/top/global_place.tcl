@@ -12,6 +12,25 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 # Ports are buffered so that the neighbours see one known cell at each
 buffer_ports
 
+# A clock port that feeds more than one clock mux gets a buffer of its own,
+# which buffer_ports leaves out. The placer puts it beside the port.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name ni {clk aclk} && ![string match scan_clk_* $name]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] < 2} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_port_buffer_$name]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+}
+
 # Clock muxes
 # Each group's clock mux is fixed beside the scan clock port it selects,
 # on the row nearest it, so that the functional and the scan clock reach it
@@ -22,6 +41,10 @@ set column 0
 foreach inst [$block getInsts] {
   if {![string match *clk*mux.u_cell [$inst getName]]} continue
   set port_net [[$inst findITerm A1] getNet]
+  set port_buffer [$block findInst clock_port_buffer_[regsub {_buffered$} [$port_net getName] {}]]
+  if {$port_buffer ne "NULL"} {
+    set port_net [[$port_buffer findITerm A] getNet]
+  }
   set port_y ""
   foreach bterm [$port_net getBTerms] {
     set port_y [[[lindex [$bterm getBPins] 0] getBBox] yMin]
@@ -38,8 +61,10 @@ foreach inst [$block getInsts] {
   }
   set site [[$nearest getSite] getWidth]
   set x [expr {$core_left + (4 + 24 * $column) * $site}]
-  $inst setLocation $x [[$nearest getBBox] yMin]
+  # The orientation goes first: setOrient keeps the origin, and a mirrored
+  # cell placed before it ends up a row higher, against its row's rails.
   $inst setOrient [$nearest getOrient]
+  $inst setLocation $x [[$nearest getBBox] yMin]
   $inst setPlacementStatus FIRM
   incr column
 }
@@ -57,7 +82,8 @@ global_placement -density 0.65 -pad_left 1 -pad_right 1 -timing_driven
 # that ended on a synchronizer's first stage would fail the crossing check.
 stitch_scan_chains 8 500
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [$block findInst scan_out_buffer_$chain]
+  set net [[$buffer findITerm A] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match *stage1* [[$iterm getInst] getName]]} {
       error "chain $chain ends on [[$iterm getInst] getName]"

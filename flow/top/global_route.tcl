@@ -1,7 +1,7 @@
 # Top-level global route, antenna repair and repair on routed parasitics
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-load_back_end_stage $::env(STAGE_DIR)/5_1_cts.odb 1
+load_back_end_stage $::env(STAGE_DIR)/5_1_shift.odb 1
 set block [ord::get_db_block]
 
 # Diodes at the partitions' outputs
@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Diodes at partition outputs: $diodes"
+
+source $::env(FLOW_SCRIPTS)/macro_drivers.tcl
+strengthen_macro_drivers RM_IHPSG13_1P_256x64_c2_bm_bist
 global_connect
 detailed_placement
 
@@ -62,7 +65,10 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin 0.05
 
 # Slew, capacitance and fanout after setup repair
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
+# The margins are wide because extraction read up to 30% more load on the
+# delay-line macros' outputs (82 fF against the limit of 64 fF) than the
+# routed estimate.
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 800
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt

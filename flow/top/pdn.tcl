@@ -81,7 +81,8 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   for {set tap 0} {$tap < 5} {incr tap} {
-    set center [expr {$die_width * (2 * $tap + 1) / 10.0}]
+    # On the 10 nm grid, since the kit's rules want pins on a 5 nm grid
+    set center [expr {round($die_width * (2 * $tap + 1) * 10.0) / 100.0}]
     set left [ord::microns_to_dbu [expr {$center - $tap_length / 2}]]
     set right [ord::microns_to_dbu [expr {$center + $tap_length / 2}]]
     set pin [odb::dbBPin_create $bterm]
