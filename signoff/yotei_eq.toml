@@ -51,6 +51,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# Synthesis's memory passes join the words of a register array that is
+# written whole into one wide word (opt_mem_widen), so the bits of these
+# arrays carry word 0's name in the netlist (products[0][79] for
+# products[3][19]). Mapping the arrays word by word keeps the names but cost
+# 0.31 ns of placed slack on the product registers, so the names stay moved.
+[[retimed]]
+registers = ["*u_fir.products*", "*u_fir.oldest*", "accumulated*"]
+reason = "synthesis widens these register arrays into one word each, which renames their bits"
+
 # every port has half the period on each side of the partition boundary
 [[timing.port]]
 name = "*"
