@@ -2,8 +2,7 @@
 #
 # The routed layout is extracted as sign-off extracts it, and the last setup
 # and hold misses are repaired against those parasitics: sizing and new
-# buffers, legalized around fixed neighbours, and the level routed again
-# on the updated guides. A level that meets timing passes through unchanged.
+# buffers, legalized, and the level routed again on the updated guides. A level that meets timing passes through unchanged.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
@@ -37,26 +36,15 @@ if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
   return
 }
 
-# What each instance looks like before the repair
-proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set before_insts {}
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [inst_state $inst]
-}
-
 # The repair and the reroute run under catch. Should either fail, the
 # stage stops with status 3, and make passes the routed database on
 # unrepaired, with the reason in the summary.
 set eco_failed [catch {
-# Every existing cell stays where it is. Only new and resized cells move.
+# The cells are left free. With every cell locked, the first version of
+# this stage left the partition's worst path untouched (-0.324 to
+# -0.263 ns, a few repeaters added elsewhere).
+# Legalization then moves the neighbours of new and larger cells a little.
 remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
@@ -65,19 +53,7 @@ repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 
-# Resized cells may now overlap, so they are freed for legalization
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_state $inst]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # The whole level is routed again on the updated guides. Rerouting only
 # the touched nets left the detailed router with some 178,000 markers in
