@@ -29,10 +29,14 @@ puts $report [format "before: setup %.3f ns, hold %.3f ns" $setup $hold]
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "slew and capacitance violations: $electrical"
+# Extraction drops the router's patches (the small shapes that meet the
+# minimum-area rule) from the database in memory, so a database is written
+# only before it: a level that needs no repair passes on as a copy of its
+# routed file, and a repaired one is written before it is measured again.
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
   puts $report "no repair needed"
   close $report
-  write_db $::env(STAGE_DIR)/5_4_eco.odb
+  file copy -force $::env(STAGE_DIR)/5_3_droute.odb $::env(STAGE_DIR)/5_4_eco.odb
   return
 }
 
@@ -86,9 +90,9 @@ if {$eco_failed} {
   exit 3
 }
 
+write_db $::env(STAGE_DIR)/5_4_eco.odb
 extract_corners $reports
 lassign [eco_slack] setup hold
 puts [format "ECO: after, setup %.3f ns, hold %.3f ns" $setup $hold]
 puts $report [format "after: setup %.3f ns, hold %.3f ns" $setup $hold]
 close $report
-write_db $::env(STAGE_DIR)/5_4_eco.odb
