@@ -57,8 +57,10 @@ $(RUN_PICTURES):
 # Each level is built to GDS, then the signoff command runs on it, in the
 # functional power case and in the shift power case, and the project's own
 # checks run on the final databases and netlists. make -k carries on past a
-# failing run, so that every result is there to read.
-SIGNOFF_SHIFT := -D variant=shift -D power_run=test=shift -D power_mode=shift \
+# failing run, so that every result is there to read. The shift run gets
+# the shift mode's 20 ns period for clk as well, which only its setup before
+# the shift uses: the core clocks are stopped while the chains shift.
+SIGNOFF_SHIFT := -D variant=shift -D 'power_run=test=shift +period_ns=20' -D power_mode=shift \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
 FINAL_CHECKS := CHECK_EQ_SPEF=$(EQ)/6_final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
   FLAT_EQ_ODB=$(EQ)/6_final.odb FLAT_TOP_ODB=$(TOP_BUILD)/6_final.odb \
