@@ -104,7 +104,7 @@ before the RTL was written. The state column says what has been run.
      - A macro grid of TopMetal1 straps under 38.8 um pitch, stacked down
        to Metal4, over those macros.
      - partition grid and macro checks, IR map at the macro pins.
-     - partition grid check passes at sign-off (run R07); IR drop not measured, since the power check could not run
+     - partition grid check passes at sign-off (run R11); static IR drop 0.040% in the functional case and 0.027% in shift against 0.6% (run R11); the top's IR drop not measured since run R08
    * - R11
      - SRAM data and mask hold at slow is about 1.05 ns; one flop and one
        delay cell fall short, and BIST pins were not counted.
@@ -112,7 +112,7 @@ before the RTL was written. The state column says what has been run.
      - Macros clocked about 0.3 ns early, unused masks tied high, two delay
        cells a pin budgeted.
      - hold-buffer share at both levels; hold at slow on the SRAM pins.
-     - partition hold buffers 1.6% of cell area; hold at fast misses by up to 0.006 ns at nine macro mask pins at sign-off (run R07)
+     - partition hold buffers 1.62% of cell area (run R09); hold met at every mode and corner at sign-off, 0.011 ns worst (run R11)
    * - R12
      - Aligned capture clocks turned a 2 ns group spread into 1.77 ns of
        hold on about 440 boundary bits.

@@ -102,6 +102,36 @@ figures are estimates.
      - 0
      - 33 router markers
      - 5,078,869 (73%)
+   * - :doc:`r09_eq_second_pass`
+     - yotei_eq
+     - GDS, with sign-off in R11
+     - 248c7cd
+     - -0.19
+     - -0.35
+     - 0.011
+     - 0
+     - 0 router markers
+     - 616,912 (54%)
+   * - :doc:`r10_top_second_pass`
+     - yotei_top
+     - detailed route, unfinished
+     - 248c7cd
+     - -0.04 (global route, estimated)
+     - -0.05
+     - 0.100 in shift (estimated)
+     - 0
+     - not finished
+     - 5,232,683 (74%) at global route
+   * - :doc:`r11_eq_signoff`
+     - yotei_eq
+     - sign-off, both power cases
+     - 248c7cd
+     - -0.192
+     - -0.348
+     - met
+     - n/a
+     - see the record
+     - n/a
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -118,3 +148,6 @@ counts leave out buffers and tie cells (``make sizing``,
    r06_top_clock_route
    r07_signoff_first_pass
    r08_top_gds
+   r09_eq_second_pass
+   r10_top_second_pass
+   r11_eq_signoff

@@ -15,12 +15,15 @@ The routed top (run R08): the four partitions on the east, the delay-line
 SRAMs in the south-west corner, the top's own logic beside them and the
 buses in the channels between the partitions.
 
-**Not signed off.** Both levels have been through a first pass of the back
-end. Both levels have reached GDS. The partition has had a whole
-`signoff` run in both power cases, which reads SIGNOFF OPEN. The top's
-first `signoff` run (functional power case) found the failures listed in
-run R07, and its detailed route was stopped with 33 router markers (run
-R08). The open items stand in `signoff/pending`.
+**Not signed off.** The partition has had its second pass (run R09) and a
+whole `signoff` run in both power cases (run R11), in which every
+check passes but the items of `signoff/pending` (setup, one scan input,
+the register proof, the recorded run). Its verdict read SIGNOFF FAIL only
+because three rows of the earlier pending list no longer failed; they are
+removed. The top's second pass (run R10) had reached detailed
+routing when the figures below were taken; its sign-off, the checks that
+need its final netlist and RTL freeze are open. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +31,8 @@ R08). The open items stand in `signoff/pending`.
 |---|---|---|---|---|
 | clock, placed slow corner, yotei_eq | WNS no worse than -0.36 ns | -0.05 ns (TNS -0.08) | R02 | a06d431 |
 | clock, placed slow corner, yotei_top | WNS no worse than -0.36 ns | 0.00 ns | R03 | a06d431 |
-| setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup -0.015 ns, hold -0.006 ns (fast) | R07 | 3e05bab |
-| router markers, yotei_eq | 0 | 0, and DRC and LVS pass at sign-off | R05, R07 | 3e05bab |
+| setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup -0.192 ns (func and mbist, slow), hold met | R11 | 248c7cd |
+| router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R09, R11 | 248c7cd |
 | global route overflow, yotei_top | 0 | 0 | R06 | 3e05bab |
 | setup and hold at sign-off, yotei_top | 0 ns | setup -0.23 ns (func, slow), hold -1.81 ns (shift scan inputs) | R07, R08 | 3e05bab |
 | router markers, yotei_top | 0 | 33 after 40 iterations | R08 | 3e05bab |
@@ -38,38 +41,44 @@ R08). The open items stand in `signoff/pending`.
 | cells per partition | about 18,000 | 18,976 at TAPS 5 | R01 | a06d431 |
 | top's own cells | about 12,000 | 10,913 | R01 | a06d431 |
 | SRAMs | 14 | 14 | R01 | a06d431 |
-| partition utilization | 54% | 56% after routing | R05 | 3e05bab |
-| partition outline | 1.25:1 | 1190.88 x 952.56 um (1.25:1) | R02 | a06d431 |
+| partition utilization | 54% | 54.23% final | R09 | 248c7cd |
+| partition outline | 1.25:1 | 1209.60 x 967.68 um (1.25:1) | R09 | 248c7cd |
 | top outline | about 1.6:1 | 3331.68 x 2105.46 um (1.58:1) | R03 | a06d431 |
 | scan chains | 8 a group, at most 500 flops | partition 322, top 363 | R02, R03 | a06d431 |
 | line and branch coverage | 90% | 96.9% and 96.2% | R04 | e9bf403 |
 | mutants caught | 85% | top 29 of 30, partition 29 of 30 | R04 | e9bf403 |
-| hold-buffer share of cell area | under 10% | partition 1.6%, top 2.0% | R05, R08 | 3e05bab |
-| static IR drop | top 1.0%, partition 0.6% | not run: the power check could not match the partition's parasitics | R07 | 3e05bab |
+| hold-buffer share of cell area | under 10% | partition 1.62% (R09), top 2.0% (R08) | R09, R08 | 248c7cd, 3e05bab |
+| static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift), static with ideal supplies; top not run since R08 | R11 | 248c7cd |
 
 ## What is closed and what is open
 
-Figures come from the runs and commits named in the table; the partition's
-back-end figures and the top's global route are from commit 3e05bab.
+Figures come from the runs and commits named in the table. The partition's
+second-pass figures are from commit 248c7cd; the top's placement, clock
+tree and global-route figures of R10 are from the same commit, and its
+routed and sign-off figures are still those of commit 3e05bab (R07, R08).
 
 Closed: specification, interface and review table; reference model and
 generated cases; the whole RTL; the top-level bench (twelve runs, all
-passing at both levels) with its mutants and coverage; constraints by mode
-at both levels; the flow through placement at both levels with timing
-within 5% of the period; CI; the partition's clock tree, routing and GDS
-with its views for the top; the top's clock tree, route and GDS; the
-project's own checks (floorplan targets, hold-buffer share, scan-group
-arrivals, scan shift through all 40 chains, four-state reset check, flat
-timing, shift boundary proof), each failing on its bad inputs.
+passing at both levels) with its mutants and coverage in CI; constraints
+by mode at both levels; the flow through placement at both levels with
+timing within 5% of the period; CI; the partition's second pass to GDS at
+54% utilization with its views for the top, extraction as sign-off does
+it, and an ECO stage on the routed database; `make signoff` and
+`make handoff`; the project's own checks (floorplan targets, hold-buffer
+share, scan-group arrivals, scan shift through all 40 chains, four-state
+reset check, flat timing, shift boundary proof), each failing on its bad
+inputs, with the floorplan and hold-buffer checks run on the partition's
+final database.
 
-Open: the rows of `signoff/pending` (the partition's last slack, its
-unmatched parasitics, unbuffered scan outputs, power and IR drop, the
-RTL-to-netlist register proof, its utilization and the recorded run, and
-the top's structure, crossings, grid, electrical, slack, clocks, routing
-and LVS items); the top's shift power case; flat timing with extracted
-parasitics; the project's checks on the top's final netlist; an ECO stage
-for the last violations; RTL freeze. The review table in
-`doc/design_review.rst` gives the state of each review finding.
+Open: the rows of `signoff/pending`: the partition's setup miss of
+0.192 ns at its accumulator, one unbuffered scan input, the
+RTL-to-netlist register proof and the recorded run; the top's second pass
+from detailed routing on (ECO stage, final database, GDS) and its sign-off
+in both power cases; the project's checks on the top's final netlist
+(hold-buffer share, scan-group arrivals, scan shift, reset check, flat
+timing with extracted parasitics of both levels, shift boundary); RTL
+freeze. The review table in `doc/design_review.rst` gives the state of
+each review finding.
 
 ## Tools
 
