@@ -120,7 +120,7 @@ figures are estimates.
      - -0.05
      - 0.100 in shift (estimated)
      - 0
-     - not finished
+     - 32 router markers after 40 iterations
      - 5,232,683 (74%) at global route
    * - :doc:`r11_eq_signoff`
      - yotei_eq

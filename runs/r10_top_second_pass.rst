@@ -66,7 +66,7 @@ Results so far
      - 1807
    * - detailed route
      - n/a
-     - 593 markers after 22 of 40 iterations when this record was written
+     - 32 markers after 40 iterations (R08: 17, then 33 after the antenna round); the antenna rounds were still running when this record was written
      - n/a
 
 The run times were measured while the partition's ECO and sign-off runs

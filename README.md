@@ -18,9 +18,9 @@ buses in the channels between the partitions.
 **Not signed off.** The partition has had its second pass (run R09) and a
 whole `signoff` run in both power cases (run R11), in which every
 check passes but the items of `signoff/pending` (setup, one scan input,
-the register proof, the recorded run). Its verdict read SIGNOFF FAIL only
-because three rows of the earlier pending list no longer failed; they are
-removed. The top's second pass (run R10) had reached detailed
+the register proof). Its verdicts read SIGNOFF FAIL only on pending rows
+that no longer failed (parasitics, power, IR drop, then the record, whose
+figures are now in `runs/signoff.csv`); those rows are removed. The top's second pass (run R10) had reached detailed
 routing when the figures below were taken; its sign-off, the checks that
 need its final netlist and RTL freeze are open. The open items stand in
 `signoff/pending`.
@@ -71,8 +71,8 @@ inputs, with the floorplan and hold-buffer checks run on the partition's
 final database.
 
 Open: the rows of `signoff/pending`: the partition's setup miss of
-0.192 ns at its accumulator, one unbuffered scan input, the
-RTL-to-netlist register proof and the recorded run; the top's second pass
+0.192 ns at its accumulator, one unbuffered scan input and the
+RTL-to-netlist register proof; the top's second pass
 from detailed routing on (ECO stage, final database, GDS) and its sign-off
 in both power cases; the project's checks on the top's final netlist
 (hold-buffer share, scan-group arrivals, scan shift, reset check, flat
