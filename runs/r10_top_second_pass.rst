@@ -6,7 +6,8 @@ The top was rebuilt from synthesis with the fixes that its first sign-off
 run (R07, R08) called for, on the partition views of R09's first ECO
 version (setup -0.263 ns inside the partition; the views' boundary timing
 comes from the same routed partition). The run reached detailed routing in
-this session and was still routing when this record was written, so it has no
+this session and was stopped in the antenna round after its 40 routing
+iterations, so it has no
 final database, no sign-off run and no picture of its own. The flow is that
 of commit 248c7cd.
 
@@ -66,7 +67,7 @@ Results so far
      - 1807
    * - detailed route
      - n/a
-     - 32 markers after 40 iterations (R08: 17, then 33 after the antenna round); the antenna rounds were still running when this record was written
+     - 32 markers after 40 iterations (R08: 17, then 33 after the antenna round); the run was stopped in its first antenna round, since its ECO stage could not finish in the session
      - n/a
 
 The run times were measured while the partition's ECO and sign-off runs
@@ -78,6 +79,19 @@ From ``build/yotei_top/5_1_cts.clock.rpt`` (placement parasitics)::
   fast   clk flops    2783   1.466   1.665   2.175   0.709
   slow   u_eq0/clk       1   2.005   2.005   2.005   0.000
   slow   aclk flops    115   3.653   3.676   3.694   0.041
+
+Router markers
+==============
+
+From ``build/yotei_top/5_3_droute.drc.rpt-40.rpt``: all 32 markers are
+shorts between a signal net and VDD or VSS, 30 on Metal5 and two on
+TopMetal1, between x = 140 and 665 um and y = 70 and 465 um, that is over
+the two delay-line macros, where the sample-delay nets
+(``u_delay_line.smp_data_q``, ``trail_pipe``) cross the macro grid's Metal5
+straps and their vias. Moving the lower macro up did not clear them; the
+cause is the macro grid over the delay line, not the south strip. The next
+pass has to keep signal Metal5 off the macro grid's straps there (a
+routing blockage or a grid that stops at TopMetal1 over those macros).
 
 Open after this run
 ===================

@@ -20,8 +20,8 @@ whole `signoff` run in both power cases (run R11), in which every
 check passes but the items of `signoff/pending` (setup, one scan input,
 the register proof). Its verdicts read SIGNOFF FAIL only on pending rows
 that no longer failed (parasitics, power, IR drop, then the record, whose
-figures are now in `runs/signoff.csv`); those rows are removed. The top's second pass (run R10) had reached detailed
-routing when the figures below were taken; its sign-off, the checks that
+figures are now in `runs/signoff.csv`); those rows are removed. The top's second pass (run R10) was routed for its 40
+iterations and stopped before its ECO stage; its sign-off, the checks that
 need its final netlist and RTL freeze are open. The open items stand in
 `signoff/pending`.
 
@@ -35,7 +35,7 @@ need its final netlist and RTL freeze are open. The open items stand in
 | router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R09, R11 | 248c7cd |
 | global route overflow, yotei_top | 0 | 0 | R06 | 3e05bab |
 | setup and hold at sign-off, yotei_top | 0 ns | setup -0.23 ns (func, slow), hold -1.81 ns (shift scan inputs) | R07, R08 | 3e05bab |
-| router markers, yotei_top | 0 | 33 after 40 iterations | R08 | 3e05bab |
+| router markers, yotei_top | 0 | 32 after 40 iterations, shorts to the supply on Metal5 over the delay-line macros | R10 | 248c7cd |
 | scan groups' insertion at the top | within 0.3 ns | 0.21 ns slow, 0.23 ns fast (global route) | R06 | 3e05bab |
 | sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R04 | e9bf403 |
 | cells per partition | about 18,000 | 18,976 at TAPS 5 | R01 | a06d431 |
