@@ -54,8 +54,9 @@ need its final netlist and RTL freeze are open. The open items stand in
 
 Figures come from the runs and commits named in the table. The partition's
 second-pass figures are from commit 248c7cd; the top's placement, clock
-tree and global-route figures of R10 are from the same commit, and its
-routed and sign-off figures are still those of commit 3e05bab (R07, R08).
+tree, global-route and router-marker figures of R10 are from the same
+commit, and its sign-off figures are still those of commit 3e05bab (R07,
+R08).
 
 Closed: specification, interface and review table; reference model and
 generated cases; the whole RTL; the top-level bench (twelve runs, all
