@@ -62,9 +62,12 @@ $(RUN_PICTURES):
 # the shift uses: the core clocks are stopped while the chains shift.
 SIGNOFF_SHIFT := -D variant=shift -D 'power_run=test=shift +period_ns=20' -D power_mode=shift \
   -D power_from=shift_start_ns -D power_to=shift_end_ns
-FINAL_CHECKS := CHECK_EQ_SPEF=$(EQ)/6_final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+# The checks read each corner's extraction: the nominal one at the slow
+# corner read the partition's setup 0.30 ns better than sign-off.
+final_spefs = $(foreach corner,slow fast,$(1)_SPEF_$(corner)=$(2)/6_final_$(corner).spef)
+FINAL_CHECKS := $(call final_spefs,CHECK_EQ,$(EQ)) $(call final_spefs,CHECK_TOP,$(TOP_BUILD)) \
   FLAT_EQ_ODB=$(EQ)/6_final.odb FLAT_TOP_ODB=$(TOP_BUILD)/6_final.odb \
-  FLAT_EQ_SPEF=$(EQ)/6_final.spef FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef
+  $(call final_spefs,FLAT_EQ,$(EQ)) $(call final_spefs,FLAT_TOP,$(TOP_BUILD))
 
 .PHONY: signoff signoff-eq signoff-eq-shift signoff-top signoff-top-shift signoff-checks handoff
 signoff: signoff-eq signoff-eq-shift signoff-top signoff-top-shift signoff-checks

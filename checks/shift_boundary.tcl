@@ -136,6 +136,9 @@ proc cone {loads} {
       dict set ends $name [list $pin port {}]
       continue
     }
+    # A cell with no output, such as an antenna diode, carries nothing on
+    set outputs [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"]
+    if {![llength $outputs]} continue
 
     set vertex [lindex [$pin vertices] 0]
     set clock_pins {}

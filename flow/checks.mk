@@ -11,6 +11,12 @@ CHECK_EQ_FINAL ?= build/yotei_eq/6_final.odb
 CHECK_TOP_FINAL ?= build/yotei_top/6_final.odb
 CHECK_EQ_SPEF ?=
 CHECK_TOP_SPEF ?=
+# Each corner's copy, where the extraction writes one (wire capacitance
+# scaled as sign-off scales it)
+CHECK_EQ_SPEF_slow ?= $(CHECK_EQ_SPEF)
+CHECK_EQ_SPEF_fast ?= $(CHECK_EQ_SPEF)
+CHECK_TOP_SPEF_slow ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF)
 
 # Views of each corner for the scan clock arrivals
 CHECK_EQ_VIEWS := build/yotei_top/yotei_eq
@@ -52,13 +58,15 @@ checks-hold: $(CHECK_EQ_FINAL) $(CHECK_TOP_FINAL) | $(CHECKS)
 # The partition's own insertion delay is measured first, on its database,
 # and added at each partition's clk pin on the top.
 checks-scan-arrival: checks-scan-arrival-slow checks-scan-arrival-fast
-$(CHECKS)/yotei_eq_insertion_%.txt: $(CHECK_EQ_FINAL) | $(CHECKS)
+# Measured again on every run, since the parasitics it reads are a choice
+# of the command line
+$(CHECKS)/yotei_eq_insertion_%.txt: $(CHECK_EQ_FINAL) FORCE | $(CHECKS)
 	@$(call run_check,CHECK_ODB=$< CORNER=$* LIBS="$(CHECK_LIBS_eq_$*)" SDC=constraints/yotei_eq_shift.sdc \
-	  SPEF=$(CHECK_EQ_SPEF) INSERTION_OUT=$@ $(OPENROAD) checks/scan_arrival.tcl,$(CHECKS)/arrival_yotei_eq_$*.log)
+	  SPEF=$(CHECK_EQ_SPEF_$*) INSERTION_OUT=$@ $(OPENROAD) checks/scan_arrival.tcl,$(CHECKS)/arrival_yotei_eq_$*.log)
 checks-scan-arrival-slow checks-scan-arrival-fast: checks-scan-arrival-%: $(CHECKS)/yotei_eq_insertion_%.txt \
   $(CHECK_TOP_FINAL)
 	@$(call run_check,CHECK_ODB=$(CHECK_TOP_FINAL) CORNER=$* LIBS="$(CHECK_LIBS_top_$*)" \
-	  SDC=constraints/yotei_top_shift.sdc SPEF=$(CHECK_TOP_SPEF) PARTITION_INSERTION=$< \
+	  SDC=constraints/yotei_top_shift.sdc SPEF=$(CHECK_TOP_SPEF_$*) PARTITION_INSERTION=$< \
 	  $(OPENROAD) checks/scan_arrival.tcl,$(CHECKS)/arrival_yotei_top_$*.log)
 
 # Faulty inputs

@@ -55,10 +55,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Each copy counts with the power of the partition's own run of the same
+# power case. Without report, the top's functional run (R12) took the
+# partition's shift-case figure (25.08 mW for 53.6 mW).
 [[macro]]
 name = "yotei_eq"
 lef = "build/yotei_top/yotei_eq/yotei_eq.lef"
 gds = "build/yotei_eq/6_final.gds"
+report = "build/signoff/yotei_eq-$variant/report.json"
 lib = { slow = "build/yotei_top/yotei_eq/yotei_eq_slow.lib", typical = "build/yotei_top/yotei_eq/yotei_eq_typ.lib", fast = "build/yotei_top/yotei_eq/yotei_eq_fast.lib" }
 
 [[inserted]]

@@ -84,7 +84,14 @@ puts [format "Outline: die %.2f x %.2f um, partitions %.2f x %.2f um" \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+# TopMetal1 wires are 1.64 um wide at 1.64 um spacing, so the kit's pitch of
+# 2.28 um lets no two neighbouring tracks carry a wire at once. On that
+# pitch the global router counted half as many tracks again as the
+# detailed router could use over the delay-line macros, and the detailed
+# router stopped with 32 shorts (R10) or 43 spacing and short markers
+# between signals on TopMetal1 (R12, with fewer macro-grid straps); on
+# this pitch it ended with none (R12).
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Partition array
