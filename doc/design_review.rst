@@ -69,7 +69,7 @@ before the RTL was written. The state column says what has been run.
      - In scan mode each synchronizer output is replaced by its raw reset
        pin.
      - scan shift simulation through all 40 chains on the final netlists.
-     - passed on the partition final netlist with the top placed netlist, all 40 chains (run R07); the top final netlist not run yet
+     - passed on the partition final netlist with the top placed netlist, all 40 chains (run R07), and on both levels' final netlists, 13,182 flops (run R12)
    * - R7
      - After a disable, a weight write to the last-read word is overwritten
        by the in-flight write-back after an OKAY.
@@ -96,7 +96,7 @@ before the RTL was written. The state column says what has been run.
      - MBIST local to each partition, parameters on a register bus,
        ``u_eq3`` routed down the column channel.
      - top-level global route with zero overflow in every channel.
-     - top global route with zero overflow on every layer (run R06)
+     - top global route with zero overflow on every layer (runs R06 and R12)
    * - R10
      - The macros on end have east-west Metal4 bars parallel to the Metal5
        straps, so most bars reach no strap.
@@ -104,7 +104,7 @@ before the RTL was written. The state column says what has been run.
      - A macro grid of TopMetal1 straps under 38.8 um pitch, stacked down
        to Metal4, over those macros.
      - partition grid and macro checks, IR map at the macro pins.
-     - partition grid check passes at sign-off (run R11); static IR drop 0.040% in the functional case and 0.027% in shift against 0.6% (run R11); the top's IR drop not measured since run R08
+     - partition grid check passes at sign-off (run R11); static IR drop 0.040% in the functional case and 0.027% in shift against 0.6% (run R11); top grid and macro checks pass, top IR drop 2.06% functional and 1.93% shift against 1.0%, open (run R12)
    * - R11
      - SRAM data and mask hold at slow is about 1.05 ns; one flop and one
        delay cell fall short, and BIST pins were not counted.
@@ -112,7 +112,7 @@ before the RTL was written. The state column says what has been run.
      - Macros clocked about 0.3 ns early, unused masks tied high, two delay
        cells a pin budgeted.
      - hold-buffer share at both levels; hold at slow on the SRAM pins.
-     - partition hold buffers 1.62% of cell area (run R09); hold met at every mode and corner at sign-off, 0.011 ns worst (run R11)
+     - partition hold buffers 1.62% of cell area (run R09); hold met at every mode and corner at sign-off, 0.011 ns worst (run R11); top hold buffers 4.16%, the macro pins' hold met at the top; hold open at the partitions' scan inputs in shift (run R12)
    * - R12
      - Aligned capture clocks turned a 2 ns group spread into 1.77 ns of
        hold on about 440 boundary bits.
@@ -120,7 +120,7 @@ before the RTL was written. The state column says what has been run.
      - The five groups' insertion delays stay within 0.3 ns at both
        corners.
      - hold at fast in capture; scan-group arrival script.
-     - scan-group insertion within 0.21 ns at slow and 0.23 ns at fast after the top global route (run R06); capture hold not run yet
+     - scan-group insertion within 0.219 ns at slow and 0.137 ns at fast on the final top (run R12); capture hold at sign-off misses by 0.812 ns, only at the partitions' scan inputs, open (run R12)
    * - R13
      - 14.544 - 7.3 ns leaves less than one clk period, so clk flops at the
        AXI ports miss setup.

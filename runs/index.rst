@@ -132,6 +132,16 @@ figures are estimates.
      - n/a
      - see the record
      - n/a
+   * - :doc:`r12_top_third_pass`
+     - yotei_top
+     - GDS, with sign-off in both power cases
+     - 1be6032
+     - 0.092 (sign-off)
+     - 0.00
+     - -0.812 (shift, slow)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 7,195,430 die
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -151,3 +161,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r09_eq_second_pass
    r10_top_second_pass
    r11_eq_signoff
+   r12_top_third_pass

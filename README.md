@@ -11,19 +11,22 @@ partitions, `yotei_eq` (`u_eq0` to `u_eq3`), and 14 SRAMs.
 
 ![Top level after routing](runs/img/top_final.png)
 
-The routed top (run R08): the four partitions on the east, the delay-line
+The routed top (run R12): the four partitions on the east, the delay-line
 SRAMs in the south-west corner, the top's own logic beside them and the
 buses in the channels between the partitions.
 
-**Not signed off.** The partition has had its second pass (run R09) and a
-whole `signoff` run in both power cases (run R11), in which every
-check passes but the items of `signoff/pending` (setup, one scan input,
-the register proof). Its verdicts read SIGNOFF FAIL only on pending rows
-that no longer failed (parasitics, power, IR drop, then the record, whose
-figures are now in `runs/signoff.csv`); those rows are removed. The top's second pass (run R10) was routed for its 40
-iterations and stopped before its ECO stage; its sign-off, the checks that
-need its final netlist and RTL freeze are open. The open items stand in
-`signoff/pending`.
+**Not signed off.** Both levels have reached GDS, and the `signoff`
+command has run in full on each in both power cases: the partition's
+verdicts read SIGNOFF OPEN (run R12, on the partition of R09), and the
+top's read SIGNOFF FAIL only on pending rows that no longer failed
+(crossings, grid, routing, DRC, LVS), which are now removed, so that
+every remaining failure stands in `signoff/pending`: the partition's setup
+at its accumulator, one unbuffered scan input and the register proof; the
+top's hold in shift at the partitions' scan inputs, the long routes round
+the delay-line macros (one net's slew, one clock leaf, macro output loads)
+and its IR drop. A trial ECO stage in shift could not pad the scan inputs
+without breaking functional setup, so their functional constraints are to
+be settled first. RTL freeze is open.
 
 ## Targets and results
 
@@ -33,52 +36,53 @@ need its final netlist and RTL freeze are open. The open items stand in
 | clock, placed slow corner, yotei_top | WNS no worse than -0.36 ns | 0.00 ns | R03 | a06d431 |
 | setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup -0.192 ns (func and mbist, slow), hold met | R11 | 248c7cd |
 | router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R09, R11 | 248c7cd |
-| global route overflow, yotei_top | 0 | 0 | R06 | 3e05bab |
-| setup and hold at sign-off, yotei_top | 0 ns | setup -0.23 ns (func, slow), hold -1.81 ns (shift scan inputs) | R07, R08 | 3e05bab |
-| router markers, yotei_top | 0 | 32 after 40 iterations, shorts to the supply on Metal5 over the delay-line macros | R10 | 248c7cd |
-| scan groups' insertion at the top | within 0.3 ns | 0.21 ns slow, 0.23 ns fast (global route) | R06 | 3e05bab |
+| global route overflow, yotei_top | 0 | 0 | R12 | 1be6032 |
+| setup and hold at sign-off, yotei_top | 0 ns | setup met everywhere; hold -0.812 ns (shift and capture, slow, partition scan inputs), -0.042 ns (func, fast) | R12 | 1be6032 |
+| router markers, yotei_top | 0 | 0, and routing, DRC and LVS pass at sign-off | R12 | 1be6032 |
+| scan groups' insertion at the top | within 0.3 ns | 0.219 ns slow, 0.137 ns fast (final, extracted) | R12 | 1be6032 |
 | sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R04 | e9bf403 |
 | cells per partition | about 18,000 | 18,976 at TAPS 5 | R01 | a06d431 |
 | top's own cells | about 12,000 | 10,913 | R01 | a06d431 |
 | SRAMs | 14 | 14 | R01 | a06d431 |
 | partition utilization | 54% | 54.23% final | R09 | 248c7cd |
 | partition outline | 1.25:1 | 1209.60 x 967.68 um (1.25:1) | R09 | 248c7cd |
-| top outline | about 1.6:1 | 3331.68 x 2105.46 um (1.58:1) | R03 | a06d431 |
+| top outline | about 1.6:1 | 3369.12 x 2135.70 um (1.58:1) | R12 | 1be6032 |
 | scan chains | 8 a group, at most 500 flops | partition 322, top 363 | R02, R03 | a06d431 |
 | line and branch coverage | 90% | 96.9% and 96.2% | R04 | e9bf403 |
 | mutants caught | 85% | top 29 of 30, partition 29 of 30 | R04 | e9bf403 |
-| hold-buffer share of cell area | under 10% | partition 1.62% (R09), top 2.0% (R08) | R09, R08 | 248c7cd, 3e05bab |
-| static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift), static with ideal supplies; top not run since R08 | R11 | 248c7cd |
+| hold-buffer share of cell area | under 10% | partition 1.62% (R09), top 4.16% (R12) | R09, R12 | 248c7cd, 1be6032 |
+| static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift); top 2.06% (functional, with the partitions at their shift-case power, so low), 1.93% (shift); static with ideal supplies | R11, R12 | 248c7cd, 1be6032 |
 
 ## What is closed and what is open
 
 Figures come from the runs and commits named in the table. The partition's
-second-pass figures are from commit 248c7cd; the top's placement, clock
-tree, global-route and router-marker figures of R10 are from the same
-commit, and its sign-off figures are still those of commit 3e05bab (R07,
-R08).
+figures are from commit 248c7cd (R09, R11, and the repeated runs of R12
+on the same database); the top's third pass and its sign-off (R12) are
+from commit 1be6032.
 
 Closed: specification, interface and review table; reference model and
 generated cases; the whole RTL; the top-level bench (twelve runs, all
 passing at both levels) with its mutants and coverage in CI; constraints
-by mode at both levels; the flow through placement at both levels with
-timing within 5% of the period; CI; the partition's second pass to GDS at
-54% utilization with its views for the top, extraction as sign-off does
-it, and an ECO stage on the routed database; `make signoff` and
-`make handoff`; the project's own checks (floorplan targets, hold-buffer
-share, scan-group arrivals, scan shift through all 40 chains, four-state
-reset check, flat timing, shift boundary proof), each failing on its bad
-inputs, with the floorplan and hold-buffer checks run on the partition's
-final database.
+by mode at both levels; both levels to GDS, the partition at 54%
+utilization with its views for the top, extraction as sign-off does it
+and an ECO stage on the routed database; a whole `signoff` run of each
+level in both power cases, in which routing, DRC, LVS, grid, crossings,
+equivalence, the RTL proof of the top, power and every bench check pass
+at the top; `make signoff` and `make handoff`; the project's own checks,
+each failing on its bad inputs, run on the final databases of both levels:
+floorplan targets, hold-buffer share (1.62% and 4.16%), scan-group arrivals,
+scan shift through all 40 chains, the four-state reset check, the shift
+boundary proof and flat timing at both corners in func and shift.
 
-Open: the rows of `signoff/pending`: the partition's setup miss of
-0.192 ns at its accumulator, one unbuffered scan input and the
-RTL-to-netlist register proof; the top's second pass
-from detailed routing on (ECO stage, final database, GDS) and its sign-off
-in both power cases; the project's checks on the top's final netlist
-(hold-buffer share, scan-group arrivals, scan shift, reset check, flat
-timing with extracted parasitics of both levels, shift boundary); RTL
-freeze. The review table in `doc/design_review.rst` gives the state of
+Open: the rows of `signoff/pending`. The partition: setup -0.192 ns at its
+accumulator, one unbuffered scan input, the RTL-to-netlist register proof.
+The top: hold -0.812 ns in shift and capture at the partitions' scan
+inputs, whose functional constraints are to be settled first; one net's
+slew, one clock leaf and the macro output loads, all from routes round the
+delay-line macros, which span 785 of the logic column's 842 um; IR drop
+2.06% against 1.0%. Flat timing fails at the slow corner in func by the
+partition's own miss and by 0.037 ns on a boundary scan path. RTL freeze
+is open. The review table in `doc/design_review.rst` gives the state of
 each review finding.
 
 ## Tools
