@@ -142,6 +142,16 @@ figures are estimates.
      - 0
      - 0 router markers; DRC and LVS pass
      - 7,195,430 die
+   * - :doc:`r13_rtl_freeze`
+     - both
+     - RTL freeze
+     - 8b0e50d (RTL)
+     - -0.192 (eq), 0.092 (top)
+     - n/a
+     - 0.011 (eq), -0.812 (top)
+     - 0
+     - 0 router markers at both levels
+     - see the record
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -162,3 +172,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r10_top_second_pass
    r11_eq_signoff
    r12_top_third_pass
+   r13_rtl_freeze

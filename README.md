@@ -26,7 +26,7 @@ top's hold in shift at the partitions' scan inputs, the long routes round
 the delay-line macros (one net's slew, one clock leaf, macro output loads)
 and its IR drop. A trial ECO stage in shift could not pad the scan inputs
 without breaking functional setup, so their functional constraints are to
-be settled first. RTL freeze is open.
+be settled first. The RTL is frozen (R13).
 
 ## Targets and results
 
@@ -53,6 +53,16 @@ be settled first. RTL freeze is open.
 | hold-buffer share of cell area | under 10% | partition 1.62% (R09), top 4.16% (R12) | R09, R12 | 248c7cd, 1be6032 |
 | static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift); top 2.06% (functional, with the partitions at their shift-case power, so low), 1.93% (shift); static with ideal supplies | R11, R12 | 248c7cd, 1be6032 |
 
+## RTL freeze
+
+The RTL is frozen at its state in commit 8b0e50d (record R13): both
+levels reached GDS on it and were signed off in full, and none of the open
+items calls for an RTL change. Final areas: the partition has 404,363 um2
+of standard cells and 212,550 um2 of SRAMs in a 1209.60 x 967.68 um
+outline (54.23% used), the top 366,854 um2 of its own cells, 186,361 um2
+of SRAMs and four partitions in 3369.12 x 2135.70 um. From here on an RTL
+change needs a reason from a report, a review finding or a failing test.
+
 ## What is closed and what is open
 
 Figures come from the runs and commits named in the table. The partition's
@@ -72,7 +82,8 @@ at the top; `make signoff` and `make handoff`; the project's own checks,
 each failing on its bad inputs, run on the final databases of both levels:
 floorplan targets, hold-buffer share (1.62% and 4.16%), scan-group arrivals,
 scan shift through all 40 chains, the four-state reset check, the shift
-boundary proof and flat timing at both corners in func and shift.
+boundary proof and flat timing at both corners in func and shift; RTL
+freeze (R13).
 
 Open: the rows of `signoff/pending`. The partition: setup -0.192 ns at its
 accumulator, one unbuffered scan input, the RTL-to-netlist register proof.
@@ -81,9 +92,9 @@ inputs, whose functional constraints are to be settled first; one net's
 slew, one clock leaf and the macro output loads, all from routes round the
 delay-line macros, which span 785 of the logic column's 842 um; IR drop
 2.06% against 1.0%. Flat timing fails at the slow corner in func by the
-partition's own miss and by 0.037 ns on a boundary scan path. RTL freeze
-is open. The review table in `doc/design_review.rst` gives the state of
-each review finding.
+partition's own miss and by 0.037 ns on a boundary scan path (pending row
+`flat_timing`). The review table in `doc/design_review.rst` gives the
+state of each review finding.
 
 ## Tools
 
