@@ -95,10 +95,13 @@ Top sign-off
      - functional case
      - shift case
    * - lock, design, size, structure, equiv, rtl, bench, coverage,
-       placement, antenna, macros, power, parasitics, corners,
-       constrained, sdc
+       mutants, gatesim, placement, antenna, macros, power, parasitics,
+       corners, constrained, exceptions, sdc, goals
      - pass
      - pass
+   * - levels, record
+     - open: the partition's own run reads OPEN; no recorded row yet
+     - the same
    * - crossings, grid, lvs
      - pass (failed only on their stale pending rows, now removed)
      - the same
@@ -112,6 +115,10 @@ Top sign-off
      - open: ``wire10545/A`` at 3.22 ns slew (limit 2.51), the upper
        delay-line macro's A_DOUT[23] to [27] at up to 82.4 fF (limit 64)
      - the same
+   * - ir
+     - open: 2.06% on VSS as run, 3.79% with the partitions at their
+       functional power (below); limit 1%
+     - open: 1.93% on VSS, 1.66% on VDD
    * - clocks
      - open: 734 ps slew at four register-file flops at the typical corner
        (limit 150), port skew 0.86 ns at ``cfg_rdata_q[17]`` (limit 0.5 in
@@ -135,7 +142,12 @@ at the top's registers (``build/signoff/yotei_top-func/report.json``).
 The top's functional power run took each partition at 25.08 mW, the
 partition's shift-case figure, for its 53.6 mW in the functional case,
 since two partition runs lay under ``build/signoff``; the top's
-configuration now names the partition run of the same case.
+configuration now names the partition run of the same case. A partial
+rerun of power and IR alone (``--only power,ir``) on the same database
+then read 247.4 mW and a static drop of 3.79% on VSS and 3.26% on VDD
+(limit 1%), worst at ``u_eq1``. In the shift case the drop is 1.93% and
+1.66%. The five TopMetal2 taps on the north edge reach the lower row over
+about 2 mm of TopMetal1.
 
 Own checks on the final databases
 =================================

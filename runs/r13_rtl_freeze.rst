@@ -69,10 +69,10 @@ Figures of the pass
      - 0, pass, pass
    * - power (functional, shift)
      - 53.6 mW, 25.1 mW
-     - 133.1 mW (partitions taken at their shift figure), 126.5 mW
+     - 247.4 mW, 126.5 mW
    * - static IR drop (functional, shift)
      - 0.040%, 0.027%
-     - 2.06%, 1.93%
+     - 3.79%, 1.93%
    * - hold-buffer share
      - 1.62%
      - 4.16%

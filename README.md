@@ -51,7 +51,7 @@ be settled first. The RTL is frozen (R13).
 | line and branch coverage | 90% | 96.9% and 96.2% | R04 | e9bf403 |
 | mutants caught | 85% | top 29 of 30, partition 29 of 30 | R04 | e9bf403 |
 | hold-buffer share of cell area | under 10% | partition 1.62% (R09), top 4.16% (R12) | R09, R12 | 248c7cd, 1be6032 |
-| static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift); top 2.06% (functional, with the partitions at their shift-case power, so low), 1.93% (shift); static with ideal supplies | R11, R12 | 248c7cd, 1be6032 |
+| static IR drop | top 1.0%, partition 0.6% | partition 0.040% (functional), 0.027% (shift); top 3.79% (functional, 247.4 mW), 1.93% (shift); static with ideal supplies | R11, R12 | 248c7cd, 1be6032 |
 
 ## RTL freeze
 
@@ -91,7 +91,7 @@ The top: hold -0.812 ns in shift and capture at the partitions' scan
 inputs, whose functional constraints are to be settled first; one net's
 slew, one clock leaf and the macro output loads, all from routes round the
 delay-line macros, which span 785 of the logic column's 842 um; IR drop
-2.06% against 1.0%. Flat timing fails at the slow corner in func by the
+3.79% against 1.0%. Flat timing fails at the slow corner in func by the
 partition's own miss and by 0.037 ns on a boundary scan path (pending row
 `flat_timing`). The review table in `doc/design_review.rst` gives the
 state of each review finding.
