@@ -104,7 +104,7 @@ before the RTL was written. The state column says what has been run.
      - A macro grid of TopMetal1 straps under 38.8 um pitch, stacked down
        to Metal4, over those macros.
      - partition grid and macro checks, IR map at the macro pins.
-     - partition grid check passes at sign-off (run R11); static IR drop 0.040% in the functional case and 0.027% in shift against 0.6% (run R11); top grid and macro checks pass, top IR drop 3.79% functional and 1.93% shift against 1.0%, open (run R12)
+     - partition grid check passes at sign-off (run R11); static IR drop 0.043% in the functional case and 0.029% in shift against the partition share of 0.2% (run R14); top grid and macro checks pass, top IR drop 3.79% functional and 1.93% shift against the top share of 1.4%, open (run R12)
    * - R11
      - SRAM data and mask hold at slow is about 1.05 ns; one flop and one
        delay cell fall short, and BIST pins were not counted.

@@ -45,11 +45,11 @@ and ``scan_clk_eq3`` at 16 ns. In capture the tester pulses only one group's
 scan clock in each capture cycle and holds the others low, so paths between
 groups never depend on the skew between the tester's clock pins.
 
-The tester or the chip's scan router must present each ``scan_in`` bit at
-least 5.0 ns before the rising edge of its group's scan clock and hold it
-until that edge has passed, and must sample each ``scan_out`` bit no earlier
-than 5.0 ns before the group's next rising edge (a quarter of the 20 ns
-shift period each way). Both times count from the group's mean clock
+The tester or the chip's scan router must change each ``scan_in`` bit no
+earlier than the rising edge of its group's scan clock and have it stable
+no later than 5.0 ns after that edge, and it must sample each ``scan_out``
+bit no earlier than 5.0 ns before the group's next rising edge (a quarter
+of the 20 ns shift period outside the block each way). Both times count from the group's mean clock
 arrival at its registers, which the block holds within 0.3 ns of the other
 groups'. In the functional modes the same ports keep a quarter of the clk
 period (1.818 ns). Chains 0 to 7 belong to the top, and chains 8 to 39 to
@@ -66,4 +66,4 @@ Each supply rail enters the top through five TopMetal2 taps on its north
 edge. The static IR-drop budget of 2% at 1.25 times peak power is 1.6% at
 the power that sign-off simulates. It is shared as 1.4% for the top and
 0.2% for each partition, since their drops add. The partition measured
-0.040% in the functional case and 0.027% in shift (run R11).
+0.043% in the functional case and 0.029% in shift (run R14).

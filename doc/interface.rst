@@ -125,10 +125,10 @@ Top ports
 Scan inputs of groups 1 to 4 (bits 8 to 39) are registered at the top by
 one head flop each on the group's clock, which is the first flop of the
 chain, so those chains are one flop longer than the partition's own. Every
-``scan_in`` has a quarter of the group's period before the group's clock
-edge (5.0 ns in shift, 1.818 ns in the functional modes), and every
-``scan_out`` is valid a quarter period before the next edge, both counted
-from the group's mean clock arrival at its registers.
+``scan_in`` may change at the group's clock edge and is stable a quarter of
+the group's period after it (5.0 ns in shift, 1.818 ns in the functional
+modes), and every ``scan_out`` is valid a quarter period before the next
+edge, both counted from the group's mean clock arrival at its registers.
 
 All ``s_axi`` inputs are registered on aclk at the port and all ``s_axi``
 outputs come straight from aclk flops. ``smp_*`` and ``servo_*`` are

@@ -558,7 +558,7 @@ long for a span of 685 um. The sample and detector buses start east of the
 lower macro, and the west-edge ports fill the span between the two macros,
 facing the channel between the partition rows.
 
-The six clock ports (``clk``, ``aclk``, ``scan_clk_top`` and
+The seven clock ports (``clk``, ``aclk``, ``scan_clk_top`` and
 ``scan_clk_eq0`` to ``scan_clk_eq3``) sit together in that span, and each
 group's clock mux is fixed beside its scan clock port, so a group sees the
 same wire from its functional and its scan clock, and the muxes are about

@@ -183,3 +183,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r11_eq_signoff
    r12_top_third_pass
    r13_rtl_freeze
+   r14_closure_first_pass

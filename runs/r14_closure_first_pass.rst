@@ -97,7 +97,7 @@ their difference enters is still open.
      - 403,340 um2 of cells, 1.153 m of wire
      - same database
    * - outline
-     - 1209.60 x 967.68 um (1,170,510 um2, goal at most 1,175,000)
+     - 1209.60 x 967.68 um (1,170,506 um2, goal at most 1,175,000)
      - same database
 
 Every other check passes: routing, DRC, LVS, grid, crossings, equivalence,

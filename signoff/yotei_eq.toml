@@ -51,14 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# Synthesis merges registers of equal next state: u_coeff.weight_stage[0]
-# and u_coeff.memory_host both take the register bus's weight request each
-# cycle from the same reset, and the netlist keeps memory_host alone. The
-# register proof found weight_stage, cfg_ack and cfg_rdata differing from
-# a start state in which the two disagree, which no run reaches (run R12).
+# held_positive and held_negative are a - b and a + b of the same
+# operands, so their bit 0 is equal, and synthesis finds bit 10 of each
+# equal to its bit 9, the sign. It keeps one flop for each such group.
 [[retimed]]
-registers = ["u_coeff.weight_stage[0]"]
-reason = "synthesis merges it with u_coeff.memory_host, which has the same next state and reset"
+registers = ["u_timing.held_positive[0]", "u_timing.held_positive[10]", "u_timing.held_negative[10]"]
+reason = "synthesis merges held_positive[0] with held_negative[0] (a - b and a + b have the same bit 0) and bit 10 of each with its bit 9, of the same next state"
 
 # every port has half the period on each side of the partition boundary
 [[timing.port]]

@@ -248,17 +248,17 @@ module yotei_eq_coeff #(
   end
 
   // Single-weight access from the register bus
-  logic [2:0] weight_stage;
+  logic [2:1] weight_stage;
   logic       weight_is_write;
   logic [3:0] weight_tap_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_stage <= 3'd0;
+      weight_stage <= 2'd0;
       weight_is_write <= 1'b0;
       weight_tap_held <= 4'd0;
     end else begin
-      weight_stage <= {weight_stage[1:0], weight_request};
+      weight_stage <= {weight_stage[1], memory_host};
       if (weight_request) begin
         weight_is_write <= weight_write;
         weight_tap_held <= weight_tap;
@@ -266,7 +266,7 @@ module yotei_eq_coeff #(
     end
   end
 
-  assign weight_done = weight_is_write ? weight_stage[0] : weight_stage[2];
+  assign weight_done = weight_is_write ? memory_host : weight_stage[2];
   assign weight_read_data = word[12 * weight_tap_held +: 12];
 
   // MBIST

@@ -74,8 +74,8 @@ module yotei_eq_interp (
   for (genvar reader = 0; reader < 2; reader++) begin : g_reader
     logic signed [7:0]  x [4];
     logic signed [12:0] term0;
-    logic signed [17:0] term1;
-    logic signed [16:0] term2;
+    logic signed [15:0] term1;
+    logic signed [15:0] term2;
     logic signed [12:0] term3;
     logic signed [19:0] sum;
     logic signed [11:0] scaled;
@@ -84,10 +84,12 @@ module yotei_eq_interp (
       assign x[point] = points[point][8 * reader +: 8];
     end
 
+    // The table keeps h1 at most 256 and h2 at most 254, so both products
+    // fit in 16 bits (-32768 at the extreme)
     always_ff @(posedge clk) begin
       term0 <= weights.h0 * x[0];
-      term1 <= $signed({1'b0, weights.h1}) * x[1];
-      term2 <= $signed({1'b0, weights.h2}) * x[2];
+      term1 <= 16'($signed({1'b0, weights.h1}) * x[1]);
+      term2 <= 16'($signed({1'b0, weights.h2}) * x[2]);
       term3 <= weights.h3 * x[3];
     end
 

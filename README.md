@@ -41,7 +41,7 @@ yet, so the top's sign-off figures below are still R12's.
 | top's own cells | about 12,000 | 10,913 | R01 | a06d431 |
 | SRAMs | 14 | 14 | R01 | a06d431 |
 | partition utilization | 54% | 54.14% final | R14 | b87b0cd |
-| partition outline | 1.25:1, at most 1,175,000 um2 | 1209.60 x 967.68 um (1,170,510 um2) | R14 | b87b0cd |
+| partition outline | 1.25:1, at most 1,175,000 um2 | 1209.60 x 967.68 um (1,170,506 um2) | R14 | b87b0cd |
 | top outline | about 1.6:1, at most 7,200,000 um2 | 3369.12 x 2135.70 um (7,195,430 um2) | R14 | b87b0cd |
 | scan chains | 8 a group, at most 500 flops | partition 322, top 363 | R02, R03 | a06d431 |
 | line and branch coverage | 90% | 96.9% and 96.2% | R04 | e9bf403 |
