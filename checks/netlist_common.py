@@ -284,7 +284,7 @@ class ChainTracer:
 
     def __init__(self, modules):
         self.modules = modules
-        self.nets = {name: Connectivity(modules[name], modules) for name in (TOP, PARTITION)}
+        self.nets = {name: Connectivity(modules[name], modules) for name in (TOP, PARTITION) if name in modules}
         self.partition_chains = {}
 
     def successors(self, module_name, net):

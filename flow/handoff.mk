@@ -74,7 +74,7 @@ $(HANDOFF_EQ)/yotei_eq.v $(HANDOFF_EQ)/yotei_eq_supply.v &: $(HANDOFF_WORK)/yote
 	$(call run_stage,env HANDOFF_ODB=$(HANDOFF_EQ_BUILD)/6_final.odb HANDOFF_OUT=$(HANDOFF_EQ) \
 	  $(OPENROAD) flow/scripts/handoff_views.tcl,$(HANDOFF_WORK)/yotei_eq/views.log)
 
-$(HANDOFF_EQ)/yotei_eq_scan.json: $(HANDOFF_EQ)/yotei_eq.v flow/scripts/handoff_scan.py checks/scan_shift.py
+$(HANDOFF_EQ)/yotei_eq_scan.json: $(HANDOFF_EQ)/yotei_eq.v flow/scripts/handoff_scan.py checks/netlist_common.py
 	$(call run_stage,python3 flow/scripts/handoff_scan.py $@ $<,$(HANDOFF_WORK)/yotei_eq/scan.log)
 
 # One session a mode and corner, so that each SDC's budgets carry that
@@ -104,7 +104,7 @@ $(HANDOFF_TOP)/yotei_top.v $(HANDOFF_TOP)/yotei_top_supply.v $(HANDOFF_TOP)/yote
 	  HANDOFF_LEF=$(HANDOFF_TOP)/yotei_top.lef $(OPENROAD) flow/scripts/handoff_views.tcl,$(HANDOFF_WORK)/yotei_top/views.log)
 
 $(HANDOFF_TOP)/yotei_top_scan.json: $(HANDOFF_TOP)/yotei_top.v $(HANDOFF_EQ)/yotei_eq.v flow/scripts/handoff_scan.py \
-  checks/scan_shift.py
+  checks/netlist_common.py
 	$(call run_stage,python3 flow/scripts/handoff_scan.py $@ $(HANDOFF_EQ)/yotei_eq.v $<,$(HANDOFF_WORK)/yotei_top/scan.log)
 
 $(HANDOFF_TOP)/yotei_top_%.lib: $(HANDOFF_WORK)/yotei_top/sources.hash flow/scripts/handoff_liberty.tcl | $(HANDOFF_TOP)

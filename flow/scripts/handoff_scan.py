@@ -8,30 +8,31 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
-import scan_shift  # noqa: E402
-from scan_shift import CHAINS_PER_GROUP, PARTITION, TOP, CheckError  # noqa: E402
+from netlist_common import (CHAINS_PER_GROUP, PARTITION, TOP, ChainTracer, CheckError, is_head_flop,  # noqa: E402
+                            is_scan_flop, read_netlist)
 
 GROUP_CLOCKS = ["scan_clk_top", "scan_clk_eq0", "scan_clk_eq1", "scan_clk_eq2", "scan_clk_eq3"]
 MODES = {"shift": {"scan_mode": 1, "scan_en": 1}, "capture": {"scan_mode": 1, "scan_en": 0}}
 
 
-def take_head_flops(module):
-    """Each partition chain may start with a plain flop in the top, named
-    scan_head. Its D pin is renamed SCD here, so that the tracer takes it
-    like any scan flop."""
-    heads = 0
-    for cell, name, pins in module.instances:
-        if name.startswith("scan_head") and "D" in pins and "Q" in pins and "SCD" not in pins:
-            pins["SCD"] = pins.pop("D")
-            heads += 1
-    return heads
-
-
 def read_module(path, name):
-    modules = scan_shift.read_netlist(path)
+    modules = read_netlist(path)
     if name not in modules:
         raise CheckError(f"{path} has no module {name}")
     return modules[name]
+
+
+def scan_flop_count(modules, level):
+    """Scan flops of a level, the top's head flops and partition instances' flops included."""
+    def own(module_name):
+        return sum(1 for _, _, pins in modules[module_name].instances if is_scan_flop(pins))
+
+    if level == PARTITION:
+        return own(PARTITION)
+    top = modules[TOP].instances
+    heads = sum(1 for _, name, pins in top if is_head_flop(name, pins))
+    partitions = sum(1 for cell, _, _ in top if cell == PARTITION)
+    return own(TOP) + heads + partitions * own(PARTITION)
 
 
 def trace(tracer, module, chains, clock_of):
@@ -69,15 +70,15 @@ def main():
         heads = 0
         if top_path:
             modules[TOP] = read_module(top_path, TOP)
-            heads = take_head_flops(modules[TOP])
+            heads = sum(1 for _, name, pins in modules[TOP].instances if is_head_flop(name, pins))
         for port in ("scan_in", "scan_out"):
             width = len(modules[level].ports.get(port, ("", []))[1])
             if width != count:
                 raise CheckError(f"{level} has {width} {port} bits, not {count}")
-        tracer = scan_shift.Tracer(modules)
+        tracer = ChainTracer(modules)
         clock_of = (lambda group: GROUP_CLOCKS[group]) if top_path else (lambda group: "clk")
         chains, failures = trace(tracer, level, count, clock_of)
-        total = tracer.scan_flop_count(level)
+        total = scan_flop_count(modules, level)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"handoff_scan {level}: FAIL, could not run: {error}")
         return 1
