@@ -241,10 +241,17 @@ a cause behind a sign-off miss.
    * - C5
      - 91 registers' next states differed from the RTL and 287 had no
        partner (R12).
-     - Written arrays mapped word by word; the merged
-       ``u_coeff.weight_stage[0]`` listed as moved by synthesis.
+     - Written arrays mapped word by word. The difference entered at
+       synthesis, which merged registers of equal next state: the
+       synthesized netlist failed the proof exactly as the final one did.
+       The RTL now holds no such duplicate (``weight_stage[0]`` was
+       ``memory_host``, and the interpolator's products carried two copies
+       of their sign bit), and the remaining merged bits of
+       ``held_positive`` and ``held_negative`` are listed as moved by
+       synthesis.
      - partition register proof.
-     - open: 64 differ (``cfg_ack``, ``cfg_rdata``), 9 unpaired (run R14)
+     - passed: 7 of 7 items, R14's final netlist against the cleaned RTL,
+       and the partition signs off in both power cases (run R15)
    * - C6
      - ``scan_in[0]`` had no buffer; ``det_data[21]`` hold -0.042 ns at
        fast; top clock insertion 3.61 ns with 1.22 ns skew (R12).

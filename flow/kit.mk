@@ -25,9 +25,11 @@ run_stage = /usr/bin/time -f %e -o $(basename $(2)).seconds $(1) > $(2) 2>&1 || 
 
 # Runs the timing ECO stage. Status 3 means the repair was abandoned, and the
 # routed database passes on as the stage's output; its summary gives why.
+# A stage that needs no repair copies its input, and Tcl's file copy keeps
+# the input's date, so the output is touched to stay newer than its hash.
 run_eco = /usr/bin/time -f %e -o $(1)/5_4_eco.seconds $(OPENROAD) flow/scripts/eco.tcl > $(1)/5_4_eco.log 2>&1; \
   status=$$?; if [ $$status -eq 3 ]; then cp $(1)/5_3_droute.odb $(1)/5_4_eco.odb; \
-  elif [ $$status -ne 0 ]; then tail -40 $(1)/5_4_eco.log; exit 1; fi
+  elif [ $$status -ne 0 ]; then tail -40 $(1)/5_4_eco.log; exit 1; fi; touch $(1)/5_4_eco.odb
 
 .DELETE_ON_ERROR:
 

@@ -172,6 +172,7 @@ $(TOP_BUILD)/5_5_shift_eco.odb: $(TOP_BUILD)/5_5_shift_eco.hash
 	$(call run_stage,$(OPENROAD) flow/top/shift_eco.tcl,$(TOP_BUILD)/5_5_shift_eco.log)
 	$(call run_stage,env MODE=shift $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/5_5_shift_eco_shift.log)
 	$(call run_stage,env MODE=func $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/5_5_shift_eco_func.log)
+	touch $@
 
 $(TOP_BUILD)/%: export FINAL_SOURCE := 5_5_shift_eco
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
