@@ -206,10 +206,11 @@ a cause behind a sign-off miss.
        the reasons.
      - top global and detailed route: overflow, route over span, slack
        before repair, clock slew at the sinks.
-     - global route: no overflow, -0.58 ns before repair, longest route
-       1.18 times its span; detailed route 0 markers (run R14); the upper
-       macro's clock pins 0.42 ns slew, fixed in the flow, not run yet;
-       sign-off not run yet
+     - passed for the crossing nets: global route without overflow, 0
+       markers, electrical items pass at sign-off with no long route left
+       (run R15); open at the sign-off's setup (-0.414 ns at the
+       calibration clock-gate enables, whose cone starts at the south pins)
+       and clocks (run R15)
    * - C2
      - The top's grid fed the lower row over about 2 mm of TopMetal1 beside
        the partitions: 3.79% IR drop functional, 1.93% in shift (R12).
@@ -217,8 +218,8 @@ a cause behind a sign-off miss.
        it, two north rails with the five taps a rail placed where the
        current is drawn.
      - IR estimate on the placed top; sign-off IR.
-     - estimate 0.50% functional and 0.27% in shift (run R14); sign-off not
-       run yet
+     - passed: 0.50% (VSS) and 0.43% (VDD) functional at 250.0 mW, 0.27%
+       and 0.21% in shift at sign-off, against 1.4% (run R15)
    * - C3
      - A partition's scan inputs were port budgets: timed against a zero
        clock arrival in shift and for setup against clk in the functional
@@ -228,8 +229,12 @@ a cause behind a sign-off miss.
        functional ECO with functional setup checked again.
      - top sign-off in shift and capture; flat timing; scan shift through
        40 chains.
-     - head flops built and balanced (3.71 to 3.80 ns against 3.69 ns) and
-       routed (run R14); sign-off not run yet
+     - passed: shift hold +0.040 ns (slow) and +0.036 ns (fast) at
+       sign-off after the shift ECO stage, with functional setup checked in
+       the same run; flat timing passes in shift at both corners; scan
+       shift passes through 40 chains (run R15). The scan_clk_top group
+       spreads to 1.862 ns from scan_clk_eq0 at slow through its aclk
+       flops, open (run R15)
    * - C4
      - Reader 0's accumulated register stood 430 um from its adder tree:
        setup -0.192 ns after three sizing attempts (R09).
@@ -258,4 +263,8 @@ a cause behind a sign-off miss.
      - The stitcher buffers every scan input; the clock ports sit between
        the macros, facing the row channel.
      - partition and top sign-off.
-     - passed for ``scan_in[0]`` (run R14); the top's figures not run yet
+     - passed for ``scan_in[0]`` (run R14) and for ``det_data`` in func
+       (hold +0.036 ns, run R15); open: hold -0.034 ns at ``det_data[8]``
+       in capture, and the aclk flops 1.07 ns after the clk flops at slow
+       (clk flops at 3.72 ns mean, partitions within 0.1 ns of them)
+       (run R15)

@@ -162,6 +162,16 @@ figures are estimates.
      - 0 at both levels
      - partition passes; top 0 router markers, not signed off
      - 615,890 (eq)
+   * - :doc:`r15_closure_second_pass`
+     - both
+     - partition signed off; top sign-off
+     - bacb02c (eq), a5474a9 (top)
+     - 0.208 (eq), -0.414 (top)
+     - 0.00 (eq), -0.78 (top)
+     - 0.002 (eq), -0.034 (top)
+     - 0 at both levels
+     - pass at both levels
+     - 615,895 (eq)
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -184,3 +194,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r12_top_third_pass
    r13_rtl_freeze
    r14_closure_first_pass
+   r15_closure_second_pass

@@ -9,20 +9,19 @@ sums them for the sequence detectors. It is built in IHP SG13G2 at 137.5 MHz
 (7.272 ns) as a top level, `yotei_top`, with four hardened equalizer
 partitions, `yotei_eq` (`u_eq0` to `u_eq3`), and 14 SRAMs.
 
-![Top level after global placement, run R14](runs/img/r14_top_place.png)
+![Top level after routing, run R15](runs/img/r15_top_final.png)
 
-The placed top of run R14: the four partitions on the east, the
+The final top of run R15: the four partitions on the east, the
 delay-line SRAMs on end in the two west corners with the west ports
 between them, and the top's own logic east of them.
 
-**Not signed off.** The partition was rebuilt in run R14 and meets timing
-at sign-off in both power cases (setup +0.208 ns, hold +0.002 ns); its
-verdicts read SIGNOFF FAIL only on two pending rows that no longer fail
-(now removed) and on the record of R11's figures, with the register proof
-open. The top has a new floorplan, scan head flops on the partitions'
-chains and a new supply grid, and was routed to 0 markers on R12's
-partition views; its ECO, final stage and sign-off have not run on them
-yet, so the top's sign-off figures below are still R12's.
+**The partition is signed off; the top is not.** `yotei_eq` reads SIGNOFF
+PASS in the functional and the shift power case (run R15, commit bacb02c),
+with its figures recorded in `runs/signoff.csv`. `yotei_top` reads SIGNOFF
+FAIL (run R15, commit a5474a9): setup misses by 0.414 ns at the register
+file's calibration clock-gate enables, hold by 0.034 ns at `det_data[8]`
+in capture, and the aclk flops' late tree breaks the port skew and clock
+items. Every other check of the top passes, DRC, LVS and IR drop among them.
 
 ## Targets and results
 
@@ -30,64 +29,67 @@ yet, so the top's sign-off figures below are still R12's.
 |---|---|---|---|---|
 | clock, placed slow corner, yotei_eq | WNS no worse than -0.36 ns | -0.05 ns (TNS -0.08) | R02 | a06d431 |
 | clock, placed slow corner, yotei_top | WNS no worse than -0.36 ns | 0.00 ns | R03 | a06d431 |
-| setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup +0.208 ns, hold +0.002 ns | R14 | b87b0cd |
-| router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R14 | b87b0cd |
-| global route overflow, yotei_top | 0 | 0, TopMetal1 at 2.4%, -0.58 ns before repair | R14 | b87b0cd |
-| setup and hold at sign-off, yotei_top | 0 ns | setup met everywhere; hold -0.812 ns (shift and capture, slow, partition scan inputs), -0.042 ns (func, fast) | R12 | 1be6032 |
-| router markers, yotei_top | 0 | 0 after detailed route (R14, not signed off); 0 and DRC and LVS pass at sign-off (R12) | R14, R12 | b87b0cd, 1be6032 |
-| scan groups' insertion at the top | within 0.3 ns | 0.219 ns slow, 0.137 ns fast (final, extracted) | R12 | 1be6032 |
-| sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R04 | e9bf403 |
+| setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup +0.208 ns, hold +0.002 ns | R15 | bacb02c |
+| sign-off verdict, yotei_eq, both power cases | SIGNOFF PASS | SIGNOFF PASS | R15 | bacb02c |
+| router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R15 | bacb02c |
+| global route overflow, yotei_top | 0 | 0 | R15 | 7fd19e6 |
+| setup and hold at sign-off, yotei_top | 0 ns | setup -0.414 ns (func and mbist, slow, calibration clock-gate enables), hold -0.034 ns (capture, fast, `det_data[8]`) | R15 | a5474a9 |
+| sign-off verdict, yotei_top, both power cases | SIGNOFF PASS | SIGNOFF FAIL on clocks; slack and record open | R15 | a5474a9 |
+| router markers, yotei_top | 0 | 0, and routing, DRC and LVS pass at sign-off | R15 | a5474a9 |
+| scan groups at the top | 2 ns apart, insertion within 0.3 ns | 1.862 ns apart at slow (aclk flops), 3.144 ns at fast; insertion within 0.264 ns slow, 0.086 ns fast | R15 | a5474a9 |
+| sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R15 | bacb02c |
 | cells per partition | about 18,000 | 18,976 at TAPS 5 | R01 | a06d431 |
 | top's own cells | about 12,000 | 10,913 | R01 | a06d431 |
 | SRAMs | 14 | 14 | R01 | a06d431 |
-| partition utilization | 54% | 54.14% final | R14 | b87b0cd |
-| partition outline | 1.25:1, at most 1,175,000 um2 | 1209.60 x 967.68 um (1,170,506 um2) | R14 | b87b0cd |
-| top outline | about 1.6:1, at most 7,200,000 um2 | 3369.12 x 2135.70 um (7,195,430 um2) | R14 | b87b0cd |
-| scan chains | 8 a group, at most 500 flops | partition 322, top 363 | R02, R03 | a06d431 |
+| partition utilization | 54% | 54.14% final | R15 | bacb02c |
+| partition outline | 1.25:1, at most 1,175,000 um2 | 1209.60 x 967.68 um (1,170,506 um2) | R15 | bacb02c |
+| top outline | about 1.6:1, at most 7,200,000 um2 | 3369.12 x 2135.70 um (7,195,430 um2) | R15 | a5474a9 |
+| scan chains | 8 a group, at most 500 flops | partition 322, top 363 with head flops | R15 | a5474a9 |
 | line and branch coverage | 90% | 96.9% and 96.2% | R04 | e9bf403 |
-| mutants caught | 85% | top 29 of 30, partition 29 of 30 | R04 | e9bf403 |
-| hold-buffer share of cell area | under 10% | partition 1.3% (R14), top 4.16% (R12) | R14, R12 | b87b0cd, 1be6032 |
-| static IR drop | top 1.4%, partition 0.2% | partition 0.043% (functional), 0.029% (shift) at sign-off (R14); top 3.79% (functional) and 1.93% (shift) at sign-off (R12), 0.50% and 0.27% estimated on the new grid (R14) | R14, R12 | b87b0cd, 1be6032 |
+| mutants caught | 85% | top 28 of 30, partition 29 of 30 | R15 | bacb02c |
+| hold-buffer share of cell area | under 10% | partition 1.31%, top 6.17% | R15 | a5474a9 |
+| static IR drop | top 1.4%, partition 0.2% | partition 0.043% (functional), 0.029% (shift); top 0.50% (functional, 250.0 mW), 0.27% (shift) | R15 | bacb02c, a5474a9 |
 
 ## RTL freeze
 
-The RTL is frozen at its state in commit 8b0e50d (record R13): both
-levels reached GDS on it and were signed off in full, and none of the open
-items calls for an RTL change. Final areas: the partition has 404,363 um2
-of standard cells and 212,550 um2 of SRAMs in a 1209.60 x 967.68 um
-outline (54.23% used), the top 366,854 um2 of its own cells, 186,361 um2
-of SRAMs and four partitions in 3369.12 x 2135.70 um. From here on an RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at its state in commit 8b0e50d (record R13), and two
+changes followed, each with its reason in the review table: the scan head
+flops at the top (case C3) and the removal of registers that synthesis
+merged in the partition (case C5, commit bacb02c). The top's open setup
+miss may call for a third, a register ahead of the sequencer's decode.
+An RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## What is closed and what is open
 
-Figures come from the runs and commits named in the table. The
-partition's are from run R14 (flow of commit b87b0cd); the top's sign-off
-figures are still those of R12 (commit 1be6032), and its R14 figures are
-from global and detailed route only.
+Figures come from the runs and commits named in the table; run R15 is
+recorded in `runs/r15_closure_second_pass.rst`. The partition's layout is
+that of run R14, synthesized before the RTL clean-up of commit bacb02c and
+proved equal to the cleaned RTL by the sign-off's register proof. A clean
+rebuild will synthesize a new, equivalent partition, and has not run yet.
 
 Closed: specification, interface and review table; reference model and
-generated cases; the whole RTL, frozen (R13) with one later change, the
-scan head flops; the top-level bench with its mutants and coverage in CI;
-constraints by mode at both levels; the partition to GDS and through
-sign-off in both power cases with every timing, electrical, grid, IR,
-routing, DRC and LVS check passing (R14); the top's floorplan rebuilt so
-that no net crosses a delay-line macro, routed to 0 markers (R14); `make
-handoff` with its SDC check, and the final-netlist MBIST and capture
-tests, each failing on its bad inputs (run on the R12 netlists); the
-project's own checks, each failing on its bad inputs.
+generated cases; the RTL, frozen (R13) with two later changes, the scan
+head flops and the removal of registers that synthesis merged; the benches
+with mutants and coverage in CI; constraints by mode at both levels; the
+partition signed off in both power cases (R15); the top's floorplan with no
+net across a delay-line macro, its supply grid (IR 0.50% against 1.4%) and
+its scan head flops, routed to 0 markers with DRC, LVS, electrical items
+and IR passing at sign-off (R15); hand-off views of both levels with their
+SDC check; the final-netlist MBIST, capture, scan shift and reset tests on
+R15's netlists; the project's own checks, each failing on its bad inputs.
 
-Open: the rows of `signoff/pending`. The partition's register proof (64
-registers, among them `cfg_ack` and `cfg_rdata`) and its record of R11's
-figures. The top: a whole pass on the R14 partition (ECO, shift-hold ECO,
-final, sign-off in both power cases) to settle the hold at the partitions'
-scan inputs, the long-route electrical and clock items, the IR drop on the
-new grid and the functional hold at `det_data`; the repeaters on the
-delay-line macros' clock wires are in the flow but not yet run. Flat
-timing, the own checks on a final top and a clean rebuild with `make
-signoff` have not run since R12. The review table in
-`doc/design_review.rst` gives each finding's state, including the closure
-cases C1 to C6.
+Open, as the rows of `signoff/pending` give them: the top's setup at the
+calibration clock-gate enables, whose cone starts at the south pins; the
+top's hold at `det_data[8]` in capture; the aclk flops, 1.07 ns after the
+clk flops at the slow corner, which break the port skew in every mode and
+the 2 ns between scan groups in shift; clock slew at two register-file port
+flops; the top's recorded figures; flat timing in func at the slow corner
+(the same cone). Also open: the VDD taps sit inside the VSS rail on the
+same layer, so a chip-level feed from the north cannot reach them; a clean
+rebuild with `make signoff`; release 1.0. The review table in
+`doc/design_review.rst` gives each finding's state, with the closure cases
+C1 to C6.
 
 ## Tools
 
@@ -118,4 +120,5 @@ redone when the content of their inputs changes.
 - `doc/interface.rst`: ports and registers
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: what the chip around the block must provide
+- `doc/handoff.rst`: hand-off notes for the chip team
 - `runs/`: run records and their table
