@@ -63,7 +63,11 @@ Power
 =====
 
 Each supply rail enters the top through five TopMetal2 taps on its north
-edge. The static IR-drop budget of 2% at 1.25 times peak power is 1.6% at
+edge, all reaching the edge itself: the ground taps lie on the outer
+ground rail, and each power tap is a 20 um finger from the inner power
+rail through a gap in the ground rail, just east of its ground tap, so a
+chip-level feed on TopMetal2 from the north meets both nets without a
+crossing. The static IR-drop budget of 2% at 1.25 times peak power is 1.6% at
 the power that sign-off simulates. It is shared as 1.4% for the top and
 0.2% for each partition, since their drops add. The partition measured
 0.043% in the functional case and 0.029% in shift (run R14).

@@ -339,7 +339,10 @@ SLVERR and change nothing. Unused bits read 0.
      - 31..0 published error sum of track t
 
 The channel is idle when ENABLE is low, every partition reports
-``cfg_drained``, and the delay line has finished its last group. The
+``cfg_drained``, and the delay line has finished its last group. The delay
+line's quiet flag is registered in the register file, so IDLE rises one
+clk cycle after the line falls quiet; it never reads high while the line
+is busy, since nothing starts the line while ENABLE is low. The
 following are refused with SLVERR and change nothing:
 
 * a write of DELAY, or of CTRL that changes LEAD_ROW, while the channel is

@@ -18,8 +18,10 @@ TOP_KIT := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(KIT_DIR)/setRC.tcl \
 # earlier stage, so that the top can start before the partition is routed.
 TOP_EQ := $(TOP_BUILD)/yotei_eq
 TOP_EQ_SOURCE ?= build/yotei_eq/6_final.odb
-TOP_EQ_SPEF ?= $(basename $(TOP_EQ_SOURCE)).spef
-TOP_EQ_SPEFS := $(TOP_EQ_SPEF) $(foreach corner,slow fast,$(basename $(TOP_EQ_SPEF))_$(corner).spef)
+# Only the final database comes with extracted parasitics; views of an
+# earlier stage are written on estimated ones and serve trials only.
+TOP_EQ_SPEF ?= $(if $(filter %/6_final.odb,$(TOP_EQ_SOURCE)),$(basename $(TOP_EQ_SOURCE)).spef)
+TOP_EQ_SPEFS := $(if $(TOP_EQ_SPEF),$(TOP_EQ_SPEF) $(foreach corner,slow fast,$(basename $(TOP_EQ_SPEF))_$(corner).spef))
 TOP_EQ_LEF ?= $(TOP_EQ)/yotei_eq.lef
 TOP_EQ_LIB ?= $(TOP_EQ)/yotei_eq_slow.lib
 TOP_EQ_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -114,7 +116,7 @@ $(TOP_BUILD)/%: export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V
 $(TOP_BUILD)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 $(TOP_EQ)/yotei_eq_%.latency: $(TOP_EQ)/yotei_eq_%.lib ;
 
-TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
+TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
 $(TOP_BACK_STAGES): private export THREADS := 8
 
 .PHONY: top-cts
@@ -157,25 +159,40 @@ $(TOP_BUILD)/5_3_droute.odb: $(TOP_BUILD)/5_3_droute.hash
 # Timing ECO on the routed database against sign-off's extraction
 $(TOP_BUILD)/5_4_eco.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
-	  DROUTE_END_ITER=$(DROUTE_END_ITER)
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_KEEP_CLOCK_WIRES=1
+$(TOP_BUILD)/5_4_eco.odb: export ECO_KEEP_CLOCK_WIRES := 1
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.hash
 	$(call run_eco,$(TOP_BUILD))
 
-# Hold in scan shift after the functional ECO, with the functional setup
-# checked again on the new extraction
-.PHONY: top-shift-eco
-top-shift-eco: $(TOP_BUILD)/5_5_shift_eco.odb
-$(TOP_BUILD)/5_5_shift_eco.hash: $(TOP_BUILD)/5_4_eco.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/top/shift_eco.tcl flow/top/shift_eco_check.tcl flow/scripts/extract.tcl flow/scripts/route_antennas.tcl \
-	  $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
-$(TOP_BUILD)/5_5_shift_eco.odb: $(TOP_BUILD)/5_5_shift_eco.hash
-	$(call run_stage,$(OPENROAD) flow/top/shift_eco.tcl,$(TOP_BUILD)/5_5_shift_eco.log)
-	$(call run_stage,env MODE=shift $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/5_5_shift_eco_shift.log)
-	$(call run_stage,env MODE=func $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/5_5_shift_eco_func.log)
-	touch $@
+# Hold in scan shift after the functional ECO, then in capture, each with
+# the functional setup checked again on the new extraction
+$(TOP_BUILD)/%: export SDC_CAPTURE := constraints/yotei_top_capture.sdc
+TOP_ECO_INPUTS := flow/top/shift_eco.tcl flow/top/shift_eco_check.tcl flow/scripts/extract.tcl \
+  flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules
+# Runs a test-mode ECO stage: its mode, source stage and the extraction it
+# starts from, then the checks of the listed modes on its result
+define test_mode_eco
+$(call run_stage,env ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_STAGE=$(4) \
+  $(OPENROAD) flow/top/shift_eco.tcl,$(TOP_BUILD)/$(4).log)
+$(foreach mode,$(5),$(call run_stage,env MODE=$(mode) ECO_STAGE=$(4) $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/$(4)_$(mode).log)
+)
+touch $$@
+endef
 
-$(TOP_BUILD)/%: export FINAL_SOURCE := 5_5_shift_eco
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
+.PHONY: top-shift-eco top-capture-eco
+top-shift-eco: $(TOP_BUILD)/5_5_shift_eco.odb
+top-capture-eco: $(TOP_BUILD)/5_6_capture_eco.odb
+$(TOP_BUILD)/5_5_shift_eco.hash: $(TOP_BUILD)/5_4_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_5_shift_eco.odb: $(TOP_BUILD)/5_5_shift_eco.hash
+	$(call test_mode_eco,shift,5_4_eco,5_4_eco,5_5_shift_eco,shift func)
+$(TOP_BUILD)/5_6_capture_eco.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_6_capture_eco.odb: $(TOP_BUILD)/5_6_capture_eco.hash
+	$(call test_mode_eco,capture,5_5_shift_eco,5_5_shift_eco_shift,5_6_capture_eco,capture shift func)
+
+$(TOP_BUILD)/%: export FINAL_SOURCE := 5_6_capture_eco
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_6_capture_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(TOP_BUILD)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash

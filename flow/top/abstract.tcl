@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 # The partition's extraction comes with a copy for the slow and for the
 # fast corner, whose wire capacitance is scaled as sign-off scales it
-if {[info exists ::env(EQ_SPEF)]} {
+if {[info exists ::env(EQ_SPEF)] && $::env(EQ_SPEF) ne ""} {
   set spef $::env(EQ_SPEF)
   if {$corner ne "typ"} {
     set spef [file rootname $spef]_$corner.spef

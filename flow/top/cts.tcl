@@ -322,8 +322,11 @@ puts [format "Partition flops at %.3f ns, top flops at %.3f ns before balancing"
 set added [delay_root_to clk_top clk $target sg13g2_buf_8]
 puts "Core root: $added buffers"
 set target [expr {max($target, [mean_clock_arrival clk slow])}]
-set added [delay_root_to aclk_top aclk [expr {$target - 0.5}] sg13g2_dlygate4sd3_1]
-set added [expr {$added + [delay_root_to aclk_top aclk $target sg13g2_buf_8]}]
+# The register port root takes the core root's strong buffers. A chain of
+# delay cells there (0.6 ns each, the last driving the tree's root at
+# 0.27 ns of slew) met the target on estimated wires but arrived 1.07 ns
+# late once routed and extracted (run R15).
+set added [delay_root_to aclk_top aclk $target sg13g2_buf_8]
 puts "Register port root: $added buffers"
 foreach pin $partition_pins {
   set added [delay_pin_to $pin [expr {$target - $partition_latency}]]

@@ -205,7 +205,7 @@ foreach name $south_ports {
   set x [expr {$x + $south_pitch}]
 }
 
-# The six clock ports sit together, so that the clock muxes beside them see
+# The seven clock ports sit together, so that the clock muxes beside them see
 # the same short wire from a functional and from a scan clock
 set clock_ports {clk aclk scan_clk_top scan_clk_eq0 scan_clk_eq1 scan_clk_eq2 scan_clk_eq3}
 set west_ports [ports_with_prefix $block servo_]

@@ -87,9 +87,10 @@ set rail_bounds [dict create \
   VSS [list $ground_rail_bottom $ground_rail_top]]
 foreach net_name {VDD VSS} {
   set wire($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  lassign [dict get $rail_bounds $net_name] bottom top
-  odb::dbSBox_create $wire($net_name) $top_layer [$core xMin] $bottom [$core xMax] $top STRIPE
 }
+# The ground rail is drawn once the power taps' fingers have their places
+lassign [dict get $rail_bounds VDD] bottom top
+odb::dbSBox_create $wire(VDD) $top_layer [$core xMin] $bottom [$core xMax] $top STRIPE
 set strap_top [dict create VDD $power_rail_top VSS $ground_strap_top]
 
 # Straps over the partitions
@@ -166,6 +167,71 @@ foreach swire [[$block findNet VSS] getSWires] {
   }
 }
 
+# Supply taps and the ground rail
+# Five taps a rail: one over the logic column and two over each column of
+# partitions, at the quarter points, where its current is drawn. The power
+# rail lies inside the ground rail, so each power tap is a TopMetal2 finger
+# from the power rail through a gap in the ground rail to the north edge,
+# where a chip's feed on TopMetal2 reaches both nets. A finger is 20 um
+# wide with the kit's 5 um space to the rail on each side, and stands in
+# the first place east of its ground tap where at most one ground step or
+# strap lies under it, and wholly so: the core grid's ground straps stand
+# 36 um apart and the steps over the partitions 30 um. Such a step's
+# TopMetal1 then ends under the finger without a via, a stub fed from below.
+set tap_length [ord::microns_to_dbu 40.0]
+set finger_width [ord::microns_to_dbu 20.0]
+set tap_gap [ord::microns_to_dbu 5.0]
+set tap_centers [list [expr {([$die xMin] + $column_east) / 2}]]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box yMax] != $row_top} continue
+  lappend tap_centers [expr {[$box xMin] + [$box getDX] / 4}] [expr {[$box xMin] + 3 * [$box getDX] / 4}]
+}
+set tap_centers [lsort -integer $tap_centers]
+set ground_pieces {}
+foreach box [$wire(VSS) getWires] {
+  if {[$box isVia] || [$box getTechLayer] ne $strap_layer || [$box yMax] < $power_rail_bottom} continue
+  lappend ground_pieces [list [$box xMin] [$box xMax]]
+}
+# Pins on the 10 nm grid, since the kit's rules want them on a 5 nm grid
+proc on_grid {value} {
+  return [expr {round($value / 10.0) * 10}]
+}
+proc finger_fits {left width gap pieces} {
+  set under 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    if {$x1 <= $left - $gap || $x0 >= $left + $width + $gap} continue
+    if {$x0 < $left || $x1 > $left + $width} {
+      return 0
+    }
+    incr under
+  }
+  return [expr {$under <= 1}]
+}
+set finger_lefts {}
+set step [ord::microns_to_dbu 1.0]
+foreach center $tap_centers {
+  set left [on_grid [expr {$center + $tap_length / 2 + $tap_gap}]]
+  set limit [expr {$left + [ord::microns_to_dbu 200.0]}]
+  while {![finger_fits $left $finger_width $tap_gap $ground_pieces]} {
+    incr left $step
+    if {$left > $limit || $left + $finger_width + $tap_gap > [$core xMax]} {
+      error "no room for the power tap's finger east of [ord::dbu_to_microns $center] um"
+    }
+  }
+  lappend finger_lefts $left
+  odb::dbSBox_create $wire(VDD) $top_layer $left $power_rail_top [expr {$left + $finger_width}] \
+    $ground_rail_top STRIPE
+}
+lassign [dict get $rail_bounds VSS] bottom top
+set rail_left [$core xMin]
+foreach left $finger_lefts {
+  odb::dbSBox_create $wire(VSS) $top_layer $rail_left $bottom [expr {$left - $tap_gap}] $top STRIPE
+  set rail_left [expr {$left + $finger_width + $tap_gap}]
+}
+odb::dbSBox_create $wire(VSS) $top_layer $rail_left $bottom [$core xMax] $top STRIPE
+
 # Vias
 # pdngen joins the drawn straps and rails to the TopMetal1 below them: the
 # core grid's straps, the ground steps and the partitions' pins.
@@ -175,17 +241,11 @@ define_pdn_grid -name drawn -existing
 add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 pdngen
 
-# Supply taps
-# Five taps a rail: one over the logic column and two over each column of
-# partitions, at the quarter points, where its current is drawn. They are
-# the block's supply pins.
-set tap_length [ord::microns_to_dbu 40.0]
-set tap_centers [list [expr {([$die xMin] + $column_east) / 2}]]
-foreach inst $partitions {
-  set box [$inst getBBox]
-  if {[$box yMax] != $row_top} continue
-  lappend tap_centers [expr {[$box xMin] + [$box getDX] / 4}] [expr {[$box xMin] + 3 * [$box getDX] / 4}]
-}
+# The taps are the block's supply pins: the ground rail at each centre,
+# each power finger with the power rail beneath it
+set tap_lefts [dict create \
+  VSS [lmap center $tap_centers {on_grid [expr {$center - $tap_length / 2}]}] VDD $finger_lefts]
+set tap_spans [dict create VSS [dict get $rail_bounds VSS] VDD [list $power_rail_bottom $ground_rail_top]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -194,13 +254,14 @@ foreach net_name {VDD VSS} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  lassign [dict get $rail_bounds $net_name] bottom top
-  foreach center [lsort -integer $tap_centers] {
-    # On the 10 nm grid, since the kit's rules want pins on a 5 nm grid
-    set left [expr {round(($center - $tap_length / 2) / 10.0) * 10}]
+  lassign [dict get $tap_spans $net_name] bottom top
+  set width [expr {$net_name eq "VDD" ? $finger_width : $tap_length}]
+  foreach left [dict get $tap_lefts $net_name] {
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $top_layer $left $bottom [expr {$left + $tap_length}] $top
+    odb::dbBox_create $pin $top_layer $left $bottom [expr {$left + $width}] $top
     $pin setPlacementStatus FIRM
+    puts [format "%s tap: x %.2f to %.2f um, y %.2f to %.2f um" $net_name [ord::dbu_to_microns $left] \
+      [ord::dbu_to_microns [expr {$left + $width}]] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
   }
 }
 

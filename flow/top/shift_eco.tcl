@@ -1,25 +1,33 @@
-# Top-level hold repair in scan shift, after the functional ECO
+# Top-level hold repair in a test mode, after the functional ECO
 #
 # The functional ECO repairs setup against the functional constraints and
-# can speed up shift paths that an earlier stage padded. This stage reads
-# the shift constraints alone, pads the remaining hold misses against the
-# functional ECO's extraction, and routes only the nets that changed. The
-# functional setup is judged again afterwards by flow/top/shift_eco_check.tcl
-# on this stage's own extraction.
+# can speed up test paths that an earlier stage padded. This stage reads one
+# test mode's constraints alone (ECO_MODE: shift, then capture), pads the
+# remaining hold misses against the previous stage's extraction, and routes
+# only the nets that changed. Capture has a stage of its own since its group
+# clocks meet on aligned edges: a path from a partition's group to a port
+# budget of the top's group holds in shift, where each group's clock is its
+# own, and missed in capture (run R15: -0.034 ns at det_data[8], fast).
+# The functional setup is judged again afterwards by
+# flow/top/shift_eco_check.tcl on the stage's own extraction.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
-load_back_end_stage $::env(STAGE_DIR)/5_4_eco.odb 1 $::env(SDC_SHIFT)
+set mode $::env(ECO_MODE)
+set sdc [dict get [dict create shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
+set source_stage $::env(ECO_SOURCE)
+set stage $::env(ECO_STAGE)
+load_back_end_stage $::env(STAGE_DIR)/$source_stage.odb 1 $sdc
 set block [ord::get_db_block]
-set reports $::env(STAGE_DIR)/5_5_shift_eco
+set reports $::env(STAGE_DIR)/$stage
 set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Parasitics of the functional ECO's wiring
+# Parasitics of the previous stage's wiring
 # Extracting here would drop the router's patches from the database in
 # memory, which this stage writes with most wires kept.
 foreach corner {slow fast} {
-  set spef $::env(STAGE_DIR)/5_4_eco_$corner.spef
+  set spef $::env(STAGE_DIR)/$::env(ECO_SPEF)_$corner.spef
   if {![file exists $spef]} {
-    error "$spef: the functional ECO's extraction is missing"
+    error "$spef: the previous stage's extraction is missing"
   }
   read_spef -corner $corner $spef
 }
@@ -27,12 +35,12 @@ foreach corner {slow fast} {
 set hold_margin 0.03
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set report [open $reports.summary.rpt w]
-puts $report [format "before: worst hold in shift %.3f ns" $hold]
-puts [format "Shift ECO: before, hold %.3f ns" $hold]
+puts $report [format "before: worst hold in %s %.3f ns" $mode $hold]
+puts [format "%s ECO: before, hold %.3f ns" $mode $hold]
 if {$hold >= $hold_margin} {
   puts $report "no repair needed"
   close $report
-  file copy -force $::env(STAGE_DIR)/5_4_eco.odb $::env(STAGE_DIR)/5_5_shift_eco.odb
+  file copy -force $::env(STAGE_DIR)/$source_stage.odb $::env(STAGE_DIR)/$stage.odb
   exit 0
 }
 
@@ -69,7 +77,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-puts "Shift ECO: [dict size $touched] nets of new or moved cells, $rerouted of them routed again"
+puts "$mode ECO: [dict size $touched] nets of new or moved cells, $rerouted of them routed again"
 puts $report "nets of new or moved cells: [dict size $touched], wires removed: $rerouted"
 
 set route_options [list -output_drc $reports.drc.rpt -verbose 1]
@@ -77,5 +85,5 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
   lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
 }
 route_with_antenna_repair $filler_cells $route_options $reports.antenna.rpt
-write_db $::env(STAGE_DIR)/5_5_shift_eco.odb
+write_db $::env(STAGE_DIR)/$stage.odb
 close $report

@@ -1,14 +1,14 @@
-# Timing after the shift ECO, on its own extraction
+# Timing after a test-mode ECO, on its own extraction
 #
-# MODE names the constraints (func or shift). The functional setup must not
-# have turned negative through the shift ECO's padding: the stage fails if
-# it has, with both figures in the summary.
+# MODE names the constraints (func, shift or capture), ECO_STAGE the stage.
+# The functional setup must not have turned negative through the stage's
+# padding: the stage fails if it has, with both figures in the summary.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
 set mode $::env(MODE)
-set sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
-load_back_end_stage $::env(STAGE_DIR)/5_5_shift_eco.odb 1 $sdc
-set reports $::env(STAGE_DIR)/5_5_shift_eco
+set sdc [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
+load_back_end_stage $::env(STAGE_DIR)/$::env(ECO_STAGE).odb 1 $sdc
+set reports $::env(STAGE_DIR)/$::env(ECO_STAGE)
 extract_corners ${reports}_$mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
@@ -24,12 +24,19 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} > ${reports}_$mode.setup.rpt
-puts [format "Shift ECO check, %s: setup %.3f ns, hold %.3f ns" $mode $setup $hold]
+puts [format "%s check, %s: setup %.3f ns, hold %.3f ns" $::env(ECO_STAGE) $mode $setup $hold]
+# The functional ECO's last figure: after its repair, or before it when it
+# needed none
 if {$mode eq "func" && $setup < 0.0} {
   set before [open $::env(STAGE_DIR)/5_4_eco.summary.rpt]
   set text [read $before]
   close $before
-  if {[regexp {after: setup (-?[\d.]+) ns} $text -> eco_setup] && $eco_setup >= 0.0} {
-    error [format "functional setup %.3f ns after the shift ECO, %.3f ns before it" $setup $eco_setup]
+  if {![regexp {after: setup (-?[\d.]+) ns} $text -> eco_setup]
+      && ![regexp {before: setup (-?[\d.]+) ns} $text -> eco_setup]} {
+    error "5_4_eco.summary.rpt gives no setup figure"
+  }
+  if {$eco_setup >= 0.0} {
+    error [format "functional setup %.3f ns after %s, %.3f ns after the functional ECO" $setup \
+      $::env(ECO_STAGE) $eco_setup]
   }
 }

@@ -106,8 +106,24 @@ module yotei_register_file #(
     end
   end
 
+  // The delay line's quiet flag is registered here. It comes from the
+  // sample registers by the south pins and reached the calibration clock
+  // gates through the settings decode, which missed setup at the slow
+  // corner. Nothing starts the line while ctrl_enable is low, so a quiet
+  // line stays quiet: the registered flag, taken with !ctrl_enable, is high
+  // only while the line is quiet, and rises one cycle after it.
+  logic delay_quiet_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_quiet_q <= 1'b1;
+    end else begin
+      delay_quiet_q <= delay_quiet;
+    end
+  end
+
   assign drained_all = &drained_q;
-  assign channel_idle = !ctrl_enable && drained_all && delay_quiet;
+  assign channel_idle = !ctrl_enable && drained_all && delay_quiet_q;
   assign busy = (state != IDLE);
   assign access_active = request || busy;
 
@@ -381,7 +397,7 @@ module yotei_register_file #(
           // The partitions are told of a disable only after the delay line
           // has sent its last group, so no partition sees samples after it.
           WAIT_QUIET: begin
-            if (delay_quiet) begin
+            if (delay_quiet_q) begin
               cfg_req <= 4'b1111;
               acks_waiting <= 4'b1111;
               state <= WAIT_CFG;
