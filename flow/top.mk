@@ -156,40 +156,39 @@ $(TOP_BUILD)/5_3_droute.hash: $(TOP_BUILD)/5_2_route.odb FORCE
 $(TOP_BUILD)/5_3_droute.odb: $(TOP_BUILD)/5_3_droute.hash
 	$(call run_stage,$(OPENROAD) flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_3_droute.log)
 
-# Timing ECO on the routed database against sign-off's extraction
-$(TOP_BUILD)/5_4_eco.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
-	  DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_KEEP_CLOCK_WIRES=1
-$(TOP_BUILD)/5_4_eco.odb: export ECO_KEEP_CLOCK_WIRES := 1
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.hash
-	$(call run_eco,$(TOP_BUILD))
-
-# Hold in scan shift after the functional ECO, then in capture, each with
-# the functional setup checked again on the new extraction
+# Timing ECO stages on the routed database, one a mode: functional setup
+# and hold, then hold in scan shift, then in capture. Each repairs against
+# the previous database's extraction, made in a session of its own, and is
+# checked on its own extraction in the listed modes.
 $(TOP_BUILD)/%: export SDC_CAPTURE := constraints/yotei_top_capture.sdc
-TOP_ECO_INPUTS := flow/top/shift_eco.tcl flow/top/shift_eco_check.tcl flow/scripts/extract.tcl \
-  flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules
-# Runs a test-mode ECO stage: its mode, source stage and the extraction it
+TOP_ECO_INPUTS := flow/top/mode_eco.tcl flow/top/mode_eco_check.tcl flow/scripts/extract.tcl \
+  flow/scripts/extract_stage.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules
+# Runs a mode's ECO stage: its mode, source stage and the extraction it
 # starts from, then the checks of the listed modes on its result
-define test_mode_eco
+define mode_eco
 $(call run_stage,env ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_STAGE=$(4) \
-  $(OPENROAD) flow/top/shift_eco.tcl,$(TOP_BUILD)/$(4).log)
-$(foreach mode,$(5),$(call run_stage,env MODE=$(mode) ECO_STAGE=$(4) $(OPENROAD) flow/top/shift_eco_check.tcl,$(TOP_BUILD)/$(4)_$(mode).log)
+  $(OPENROAD) flow/top/mode_eco.tcl,$(TOP_BUILD)/$(4).log)
+$(foreach mode,$(5),$(call run_stage,env MODE=$(mode) ECO_STAGE=$(4) $(OPENROAD) flow/top/mode_eco_check.tcl,$(TOP_BUILD)/$(4)_$(mode).log)
 )
-touch $$@
+touch $@
 endef
 
-.PHONY: top-shift-eco top-capture-eco
+.PHONY: top-eco top-shift-eco top-capture-eco
 top-shift-eco: $(TOP_BUILD)/5_5_shift_eco.odb
 top-capture-eco: $(TOP_BUILD)/5_6_capture_eco.odb
+$(TOP_BUILD)/5_4_eco.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
+	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.hash
+	$(call run_stage,env EXTRACT_STAGE=5_3_droute $(OPENROAD) flow/scripts/extract_stage.tcl,$(TOP_BUILD)/5_3_droute_extract.log)
+	$(call mode_eco,func,5_3_droute,5_3_droute,5_4_eco,func)
 $(TOP_BUILD)/5_5_shift_eco.hash: $(TOP_BUILD)/5_4_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(TOP_BUILD)/5_5_shift_eco.odb: $(TOP_BUILD)/5_5_shift_eco.hash
-	$(call test_mode_eco,shift,5_4_eco,5_4_eco,5_5_shift_eco,shift func)
+	$(call mode_eco,shift,5_4_eco,5_4_eco_func,5_5_shift_eco,shift func)
 $(TOP_BUILD)/5_6_capture_eco.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(TOP_BUILD)/5_6_capture_eco.odb: $(TOP_BUILD)/5_6_capture_eco.hash
-	$(call test_mode_eco,capture,5_5_shift_eco,5_5_shift_eco_shift,5_6_capture_eco,capture shift func)
+	$(call mode_eco,capture,5_5_shift_eco,5_5_shift_eco_shift,5_6_capture_eco,capture shift func)
 
 $(TOP_BUILD)/%: export FINAL_SOURCE := 5_6_capture_eco
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_6_capture_eco.odb FORCE

@@ -50,24 +50,6 @@ set eco_failed [catch {
 # Legalization then moves the neighbours of new and larger cells a little.
 remove_fillers
 
-# With ECO_KEEP_CLOCK_WIRES set (the top), the clock tree's own cells stay
-# where they are and the clock nets keep their wires unless a cell on them
-# moved or changed: in run R15 the top's full reroute took the register
-# port's clock 1.07 ns late and gave back 0.24 ns of the repair.
-set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
-set places {}
-set clock_cells {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {!$keep_clocks || [$inst getPlacementStatus] ne "PLACED"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      break
-    }
-  }
-}
-
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
@@ -75,47 +57,24 @@ repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 
-foreach inst $clock_cells {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
 
 # The whole level is routed again on the updated guides. Rerouting only
 # the touched nets left the detailed router with some 178,000 markers in
 # its first pass and broken connections at the end (DRT-0206), on nets it
-# had routed itself, so every signal net loses its wires here, and every
-# clock net too unless the clock wires are kept.
+# had routed itself, so every signal net loses its wires here.
 global_route -end_incremental
-proc net_changed {net places} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![dict exists $places $name]
-        || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
 set rerouted 0
-set clocks_kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![net_changed $net $places]} {
-    incr clocks_kept
-    continue
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "ECO: $rerouted nets routed again, $clocks_kept clock nets kept"
-puts $report "nets routed again: $rerouted, clock nets kept: $clocks_kept"
+puts "ECO: $rerouted nets routed again"
+puts $report "nets routed again: $rerouted"
 
 set route_options [list -output_drc $reports.drc.rpt -drc_report_iter_step 10 -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)]} {

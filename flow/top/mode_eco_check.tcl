@@ -1,4 +1,4 @@
-# Timing after a test-mode ECO, on its own extraction
+# Timing after a mode's ECO stage, on its own extraction
 #
 # MODE names the constraints (func, shift or capture), ECO_STAGE the stage.
 # The functional setup must not have turned negative through the stage's
@@ -25,18 +25,17 @@ foreach corner {slow fast} {
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} > ${reports}_$mode.setup.rpt
 puts [format "%s check, %s: setup %.3f ns, hold %.3f ns" $::env(ECO_STAGE) $mode $setup $hold]
-# The functional ECO's last figure: after its repair, or before it when it
-# needed none
+# The functional setup is compared with the functional ECO's: its figure
+# before repair when this is that stage, its figure after it otherwise
 if {$mode eq "func" && $setup < 0.0} {
   set before [open $::env(STAGE_DIR)/5_4_eco.summary.rpt]
   set text [read $before]
   close $before
-  if {![regexp {after: setup (-?[\d.]+) ns} $text -> eco_setup]
-      && ![regexp {before: setup (-?[\d.]+) ns} $text -> eco_setup]} {
-    error "5_4_eco.summary.rpt gives no setup figure"
+  set pattern [expr {$::env(ECO_STAGE) eq "5_4_eco" ? {before: setup (-?[\d.]+) ns} : {after, func: setup (-?[\d.]+) ns}}]
+  if {![regexp $pattern $text -> eco_setup]} {
+    error "5_4_eco.summary.rpt gives no functional setup figure"
   }
   if {$eco_setup >= 0.0} {
-    error [format "functional setup %.3f ns after %s, %.3f ns after the functional ECO" $setup \
-      $::env(ECO_STAGE) $eco_setup]
+    error [format "functional setup %.3f ns after %s, %.3f ns before" $setup $::env(ECO_STAGE) $eco_setup]
   }
 }

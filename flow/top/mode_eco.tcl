@@ -1,19 +1,24 @@
-# Top-level hold repair in a test mode, after the functional ECO
+# Top-level timing ECO of one mode on the routed database
 #
-# The functional ECO repairs setup against the functional constraints and
-# can speed up test paths that an earlier stage padded. This stage reads one
-# test mode's constraints alone (ECO_MODE: shift, then capture), pads the
-# remaining hold misses against the previous stage's extraction, and routes
-# only the nets that changed. Capture has a stage of its own since its group
-# clocks meet on aligned edges: a path from a partition's group to a port
-# budget of the top's group holds in shift, where each group's clock is its
-# own, and missed in capture (run R15: -0.034 ns at det_data[8], fast).
-# The functional setup is judged again afterwards by
-# flow/top/shift_eco_check.tcl on the stage's own extraction.
+# Each stage reads one mode's constraints (ECO_MODE: func, then shift, then
+# capture), repairs against the previous stage's extraction and routes only
+# the nets of new, moved and resized cells. The extraction comes from a
+# session of its own: extracting in this session drops the router's patches
+# and leaves wires that the router can't read again (DRT-1010, a
+# non-orthogonal Metal2 wire on a clock net, seen when the functional ECO
+# of run R16 kept the clock nets' wires after extracting in its session).
+# In func the scan controls are free, so that shift paths count for hold
+# too, and setup is repaired with them held low. Capture has a stage of its
+# own since its group clocks meet on aligned edges: a path from a
+# partition's group to a port budget of the top's group holds in shift,
+# where each group's clock is its own, and missed in capture (run R15:
+# -0.034 ns at det_data[8], fast). The functional setup is judged again
+# after each stage by flow/top/mode_eco_check.tcl on the stage's own
+# extraction.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
 set mode $::env(ECO_MODE)
-set sdc [dict get [dict create shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
+set sdc [dict get [dict create func "" shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
 set source_stage $::env(ECO_SOURCE)
 set stage $::env(ECO_STAGE)
 load_back_end_stage $::env(STAGE_DIR)/$source_stage.odb 1 $sdc
@@ -33,11 +38,21 @@ foreach corner {slow fast} {
 }
 
 set hold_margin 0.03
+set setup_margin 0.02
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set report [open $reports.summary.rpt w]
 puts $report [format "before: worst hold in %s %.3f ns" $mode $hold]
 puts [format "%s ECO: before, hold %.3f ns" $mode $hold]
-if {$hold >= $hold_margin} {
+set setup 0.0
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  puts $report [format "before: setup %.3f ns" $setup]
+  puts [format "%s ECO: before, setup %.3f ns" $mode $setup]
+}
+# A test mode needs a stage only for hold
+if {$mode ne "func" && $hold >= $hold_margin} {
   puts $report "no repair needed"
   close $report
   file copy -force $::env(STAGE_DIR)/$source_stage.odb $::env(STAGE_DIR)/$stage.odb
@@ -50,9 +65,22 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# In func, slew and capacitance are repaired with a margin of 10%: the
+# flow's extraction read about 60 fF on a delay-line SRAM output that
+# sign-off read at 64.49 fF against its 64 fF limit (run R16).
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup < 0.0} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement
 
 # Nets of new, moved and resized cells
@@ -67,6 +95,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+if {[dict size $touched] == 0} {
+  puts $report "no repair needed"
+  close $report
+  file copy -force $::env(STAGE_DIR)/$source_stage.odb $::env(STAGE_DIR)/$stage.odb
+  exit 0
 }
 set rerouted 0
 dict for {name net} $touched {
