@@ -206,11 +206,12 @@ a cause behind a sign-off miss.
        the reasons.
      - top global and detailed route: overflow, route over span, slack
        before repair, clock slew at the sinks.
-     - passed for the crossing nets: global route without overflow, 0
-       markers, electrical items pass at sign-off with no long route left
-       (run R15); open at the sign-off's setup (-0.414 ns at the
-       calibration clock-gate enables, whose cone starts at the south pins)
-       and clocks (run R15)
+     - passed: global route without overflow, +0.01 ns before repair, 0
+       markers; setup +0.147 ns and clocks pass at sign-off after the
+       delay line's quiet flag was registered, which cut the calibration
+       clock-gate enables' cone at the south pins (R15: -0.414 ns) (run
+       R16); one delay-line SRAM output at 64.49 fF against 64 fF in R16a,
+       repaired by the functional ECO's margin (run R16)
    * - C2
      - The top's grid fed the lower row over about 2 mm of TopMetal1 beside
        the partitions: 3.79% IR drop functional, 1.93% in shift (R12).
@@ -219,7 +220,10 @@ a cause behind a sign-off miss.
        current is drawn.
      - IR estimate on the placed top; sign-off IR.
      - passed: 0.50% (VSS) and 0.43% (VDD) functional at 250.0 mW, 0.27%
-       and 0.21% in shift at sign-off, against 1.4% (run R15)
+       and 0.21% in shift at sign-off, against 1.4% (run R15); with the
+       power taps brought to the north edge through the ground rail, 0.69%
+       and 0.66% functional at 243.4 mW, 0.38% and 0.33% in shift (run
+       R16a)
    * - C3
      - A partition's scan inputs were port budgets: timed against a zero
        clock arrival in shift and for setup against clk in the functional
@@ -232,9 +236,9 @@ a cause behind a sign-off miss.
      - passed: shift hold +0.040 ns (slow) and +0.036 ns (fast) at
        sign-off after the shift ECO stage, with functional setup checked in
        the same run; flat timing passes in shift at both corners; scan
-       shift passes through 40 chains (run R15). The scan_clk_top group
-       spreads to 1.862 ns from scan_clk_eq0 at slow through its aclk
-       flops, open (run R15)
+       shift passes through 40 chains (run R15). The scan groups stand
+       2.802 ns apart at slow once the aclk root was built of strong
+       buffers (R15: 1.862 ns) (run R16a)
    * - C4
      - Reader 0's accumulated register stood 430 um from its adder tree:
        setup -0.192 ns after three sizing attempts (R09).
@@ -242,7 +246,7 @@ a cause behind a sign-off miss.
        placement; timing-driven global placement.
      - partition sign-off.
      - passed: setup +0.208 ns at sign-off, accumulated[43] +0.78 ns
-       (run R14)
+       (run R14); +0.150 ns on the clean rebuild (run R16)
    * - C5
      - 91 registers' next states differed from the RTL and 287 had no
        partner (R12).
@@ -256,7 +260,8 @@ a cause behind a sign-off miss.
        synthesis.
      - partition register proof.
      - passed: 7 of 7 items, R14's final netlist against the cleaned RTL,
-       and the partition signs off in both power cases (run R15)
+       and the partition signs off in both power cases (run R15); the
+       clean rebuild's own synthesis passes it too (run R16)
    * - C6
      - ``scan_in[0]`` had no buffer; ``det_data[21]`` hold -0.042 ns at
        fast; top clock insertion 3.61 ns with 1.22 ns skew (R12).
@@ -264,7 +269,6 @@ a cause behind a sign-off miss.
        the macros, facing the row channel.
      - partition and top sign-off.
      - passed for ``scan_in[0]`` (run R14) and for ``det_data`` in func
-       (hold +0.036 ns, run R15); open: hold -0.034 ns at ``det_data[8]``
-       in capture, and the aclk flops 1.07 ns after the clk flops at slow
-       (clk flops at 3.72 ns mean, partitions within 0.1 ns of them)
-       (run R15)
+       (hold +0.036 ns, run R15); capture hold +0.040 ns before the
+       capture ECO stage, aclk flops 0.17 ns after the clk flops at slow,
+       port skew 0.293 ns at sign-off (run R16a)

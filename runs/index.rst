@@ -172,6 +172,16 @@ figures are estimates.
      - 0 at both levels
      - pass at both levels
      - 615,895 (eq)
+   * - :doc:`r16_clean_rebuild`
+     - both
+     - both levels from an empty build folder; sign-off
+     - 6c86fd7 (eq), 25382a6 (top)
+     - 0.150 (eq), 0.147 (top)
+     - 0.00 (eq), 0.00 (top)
+     - 0.026 (eq), 0.025 (top)
+     - 0 at both levels
+     - pass at both levels
+     - 611,972 (eq)
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -195,3 +205,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r13_rtl_freeze
    r14_closure_first_pass
    r15_closure_second_pass
+   r16_clean_rebuild
