@@ -12,12 +12,12 @@ function is in the Yotei-RDC specification, the ports and registers in the
 Yotei-RDC interface, and what the neighbouring blocks must provide in the
 Integration notes.
 
-Measured figures of the partition come from run R14, in which it was
-rebuilt and taken through sign-off in both power cases. Measured figures of
-the top come from run R15, in which the top was rebuilt on that partition.
-Values that the scripts or the constraints set are called design values.
-The partition is signed off and the top is not, and the last section
-lists every open item with its figure.
+Measured figures come from run R16, in which both levels were rebuilt
+from an empty build folder and signed off in both power cases; a figure
+from an earlier run names it, and is one that R16 did not change (the
+abstract's geometry, the pin places). Values that the scripts or the
+constraints set are called design values. The last section lists every
+open item with its figure.
 
 Views
 =====
@@ -34,7 +34,7 @@ whether the checkout had local changes, the run name and the SHA-256 of
 every source and view. ``make handoff-sdc-check`` reads each hand-off SDC
 and the project's SDC of its mode on the hand-off netlist and SPEF at the
 slow and fast corners, and requires the same worst slack and the same slack
-at every port. It passed on the views of run R15 at both levels, each hand-off SDC reading the same slacks as sign-off.
+at every port. It passed on the views of run R15 at both levels, each hand-off SDC reading the same slacks as sign-off; the views of R16 are written by the same targets.
 
 Outline and layers
 ==================
@@ -146,26 +146,26 @@ registers, measured from the clock pin.
      - slow
      - typical
      - fast
-   * - ``clk`` at the top (R15)
-     - 3.722 ns
-     - not reported
-     - 1.567 ns
-   * - ``aclk`` at the top (R15)
-     - 4.790 ns
-     - not reported
-     - 1.893 ns
-   * - ``tck`` at the top (R15)
-     - 0.683 ns
-     - not reported
-     - 0.279 ns
-   * - ``clk`` inside a partition, from its own clock pin (R14)
-     - 1.777 ns
-     - 1.121 ns
+   * - ``clk`` at the top (R16)
+     - 3.774 ns
+     - 2.367 ns
+     - 1.605 ns
+   * - ``aclk`` at the top (R16)
+     - 3.946 ns
+     - 2.472 ns
+     - 1.688 ns
+   * - ``tck`` at the top (R16)
+     - 0.406 ns
+     - 0.257 ns
+     - 0.169 ns
+   * - ``clk`` inside a partition, from its own clock pin (R16)
+     - 1.778 ns
+     - 1.025 ns
      - 0.752 ns
-   * - spread of the five scan groups (R15)
-     - 0.264 ns
+   * - spread of the five scan groups (R16)
+     - 0.227 ns
      -
-     - 0.086 ns
+     - 0.094 ns
 
 The specification holds the five groups within 0.3 ns of each other at
 both corners, which with the tester's 4 ns stagger keeps any two groups'
@@ -215,18 +215,15 @@ Both ends of every partition port are registered, so the partition and the
 top each have half the period, 3.636 ns in func and mbist and 10.0 ns in
 shift and capture, again from the mean clock arrival, with 22 fF on every
 partition output. In R14 the partition's worst output had 2.268 ns of setup
-slack at the slow corner, and its 193 port registers were within 0.154 ns
-of their mean clock arrival, against a limit of 0.5 ns in the functional
-modes and 0.6 ns in the scan modes. At the slow corner the top's port
-registers spread 0.568 ns from their mean clock arrival in func and mbist
-and 1.243 ns in shift and capture (R15), both over these limits (section
-Open items).
+slack at the slow corner. In R16 the partition's port registers were
+within 0.084 ns of their mean clock arrival and the top's within 0.293 ns,
+against a limit of 0.5 ns in the functional modes and 0.6 ns in the scan
+modes.
 
 The worst setup slack at sign-off, over every mode and corner, is
-+0.208 ns for the partition (func and mbist, slow, R14) and
--0.414 ns (func and mbist, slow, R15) for the top. The worst hold slack is +0.002 ns for
-the partition (func and mbist, fast, R14) and -0.034 ns (capture, fast, R15) for the
-top.
++0.150 ns for the partition and +0.147 ns for the top (func and mbist,
+slow, R16). The worst hold slack is +0.026 ns for the partition and
++0.025 ns for the top (R16).
 
 Resets
 ======
@@ -313,7 +310,7 @@ between the tester's clock pins. ``scan_en`` is constant in the timing of
 each mode, so it changes a whole shift period clear of any scan clock edge.
 The final-netlist capture test drops ``scan_en``, waits 20 ns, pulses the
 chosen group once, waits 20 ns and raises ``scan_en`` again before the
-unload. On the netlists of run R15 each of the five single-group captures
+unload. On the netlists of run R16 each of the five single-group captures
 matched an evaluation of the synthesized netlist, and the four stopped
 groups came back unchanged.
 
@@ -342,7 +339,7 @@ cycles, then shifts MBIST_STATUS and reads its word until DONE is set.
 
 A run takes 2,568 clk cycles (18.7 us) from the accepted start to DONE
 (Yotei-RDC specification, section Test access port and MBIST). In the
-final-netlist test on the netlists of run R15, all 14 SRAMs passed from
+final-netlist test on the netlists of run R16, all 14 SRAMs passed from
 both start sources, each partition ran 2,571 clk cycles from its
 ``mbist_start`` to its ``mbist_done``, and DONE was read 2,578 clk cycles
 after the register start and 2,888 after the port start, polling included.
@@ -385,15 +382,18 @@ Power
 =====
 
 Each rail enters through five TopMetal2 taps on the north edge, which are
-the block's only supply pins. They sit on two rails 12 um wide along that
-edge. The ground rail is the outer one, from y = 2123.20 to 2135.20 um, and
-the power rail lies 5 um south of it, from y = 2106.20 to 2118.20 um. Each
-tap is 40 um long, one over the logic column and two over each partition
-column at its quarter points. From the rails, TopMetal2 straps 8 um wide
+the block's only supply pins, all reaching the edge. They sit on two rails
+12 um wide along that edge. The ground rail is the outer one, from
+y = 2123.20 to 2135.20 um, and each ground tap is a 40 um length of it,
+one over the logic column and two over each partition column at its
+quarter points. The power rail lies 5 um south of it, from y = 2106.20 to
+2118.20 um, and each power tap is a finger 20 um wide from the power rail
+to y = 2135.20 um through a gap in the ground rail (5 um each side), just
+east of its ground tap. From the rails, TopMetal2 straps 8 um wide
 run south over every partition supply strap and over the top's own
 TopMetal1 straps, with vias along their length, so the lower row is fed on
 TopMetal2. Positions and widths are design values. The table gives the
-current of each tap in the two peak cases at sign-off (R15, summed from
+current of each tap in the two peak cases at sign-off (R16a, summed from
 the IR analysis's grid currents by ``flow/scripts/tap_currents.py``), the sustained workload with all
 tracks streaming and adaptation running, and random-fill shift with all
 five scan clocks at 50 MHz.
@@ -402,39 +402,39 @@ five scan clocks at 50 MHz.
    :header-rows: 1
 
    * - tap
-     - x (um)
+     - x (um), VDD; VSS
      - functional, VDD and VSS
      - shift, VDD and VSS
    * - 1, logic column
-     - 405.04 to 445.04
-     - 31.2 mA, 30.8 mA
-     - 21.8 mA, 21.2 mA
+     - 450.04 to 470.04; 405.04 to 445.04
+     - 34.6 mA, 26.3 mA
+     - 21.9 mA, 17.6 mA
    * - 2, west partitions
-     - 1132.48 to 1172.48
-     - 43.6 mA, 43.6 mA
-     - 21.4 mA, 21.4 mA
+     - 1198.48 to 1218.48; 1132.48 to 1172.48
+     - 44.3 mA, 41.3 mA
+     - 21.9 mA, 20.8 mA
    * - 3, west partitions
-     - 1737.28 to 1777.28
-     - 44.2 mA, 44.5 mA
-     - 21.3 mA, 21.4 mA
+     - 1798.28 to 1818.28; 1737.28 to 1777.28
+     - 43.2 mA, 43.4 mA
+     - 21.1 mA, 21.2 mA
    * - 4, east partitions
-     - 2402.08 to 2442.08
-     - 44.6 mA, 44.5 mA
-     - 20.9 mA, 21.1 mA
+     - 2468.08 to 2488.08; 2402.08 to 2442.08
+     - 42.5 mA, 45.7 mA
+     - 20.0 mA, 21.6 mA
    * - 5, east partitions
-     - 3006.88 to 3046.88
-     - 44.7 mA, 44.9 mA
-     - 21.0 mA, 21.2 mA
+     - 3067.88 to 3087.88; 3006.88 to 3046.88
+     - 38.2 mA, 46.1 mA
+     - 18.0 mA, 21.7 mA
 
-The block draws 250.0 mW in the functional case and
-127.7 mW in shift, of which each partition takes 53.2 mW and
-24.7 mW (R14). Power is taken at the typical corner from zero-delay
+The block draws 243.4 mW in the functional case and
+123.7 mW in shift, of which each partition takes 52.6 mW and
+24.4 mW (R16). Power is taken at the typical corner from zero-delay
 activity, which leaves out glitch power, so these figures are estimates.
 Inside, each partition takes its supply on 40 TopMetal1 straps a net,
 2.2 um wide over the full height on a 30 um pitch, VDD from x = 14.58 um
 and VSS from x = 29.58 um (R14 abstract). The partition's sign-off does not
-give the current of each strap. Its total at 1.20 V is 44.3 mA in the
-functional case and 20.5 mA in shift, from the power of R14.
+give the current of each strap. Its total at 1.20 V is 43.8 mA in the
+functional case and 20.3 mA in shift, from the power of R16.
 
 The static IR-drop limit is 2% at 1.25 times the peak power, that is 1.6%
 at the power that sign-off simulates. Because the drops of the two levels
@@ -449,61 +449,37 @@ TopMetal1 straps and the top at its taps.
      - limit
      - functional, VDD and VSS
      - shift, VDD and VSS
-   * - ``yotei_eq`` (R14)
+   * - ``yotei_eq`` (R16)
      - 0.2%
-     - 0.038%, 0.043%
-     - 0.029%, 0.026%
-   * - ``yotei_top`` (R15)
+     - 0.049% (worst of both nets)
+     - 0.030% (worst of both nets)
+   * - ``yotei_top`` (R16a)
      - 1.4%
-     - 0.43%, 0.50%
-     - 0.21%, 0.27%
+     - 0.66%, 0.69%
+     - 0.33%, 0.38%
 
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS in both power cases, R15). The
-top is not: its sign-off of R15 leaves the items below, which are the rows
-of the sign-off pending list and the own checks that failed.
+The partition is signed off (SIGNOFF PASS in both power cases, R16), and
+the top's first layout of R16 passed every item but one SRAM output's
+capacitance (64.49 fF against 64 fF), which its final layout repairs. The
+items below stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (R15)
+     - figure (R16)
      - cause and next step
-   * - top setup
-     - -0.414 ns at the slow corner in func and mbist, 6 endpoints, all but
-       one the register file's calibration clock-gate enables
-     - The enable cone runs from ``ctrl_enable`` and the delay line's
-       sample-phase registers by the south pins about 0.85 mm north
-       through the sequencer's decode. Repair after routing could only
-       size gates. A register ahead of the decode or gates placed at their
-       enable logic is the next fix.
-   * - top hold
-     - -0.034 ns in capture at the fast corner from ``u_eq0/out_data[8]``
-       to ``det_data[8]``, 4 endpoints
-     - A path between two scan groups that no ECO stage repairs in capture.
-   * - top clocks
-     - port skew 1.243 ns in shift and capture (limit 0.6 ns) and
-       0.568 ns in func and mbist (limit 0.5 ns) at the slow corner, and
-       260 ps of clock slew at two register-file port flops at the typical
-       corner (limit 150 ps)
-     - The 115 aclk flops arrive 1.07 ns after the clk flops, and in shift
-       they belong to ``scan_clk_top``'s group. The same cause puts that
-       group 1.862 ns from ``scan_clk_eq0``'s at the slow corner, against
-       the 2 ns that the staggered shift needs.
-   * - flat timing across the levels
-     - setup -0.414 ns (func, slow), the same endpoints as the top's setup;
-       the boundary paths and every other mode and corner pass
-     - As for the top's setup.
-   * - supply access
-     - The VDD taps lie 17.5 um inside the north edge, south of the VSS rail,
-       on the same layer.
-     - A chip-level feed from the north on TopMetal2 cannot reach them
-       without crossing VSS. The next grid opens the VSS rail at the VDD
-       taps or brings both rails to the edge.
-   * - recorded figures and clean rebuild
-     - the top has no recorded run, and ``make signoff`` has not run from a
-       clean checkout
-     - The partition's layout was synthesized before its RTL clean-up, so
-       a clean rebuild will produce a new, equivalent partition.
+   * - top sign-off of the final layout
+     - running at the time of writing
+     - Its verdict goes into the run record R16.
+   * - hand-off views of R16
+     - written by ``make handoff``; the SDC check has not been run on them
+     - Run ``make handoff-sdc-check`` on the R16 views.
+   * - clean rebuild as one command, release 1.0
+     - R16 ran the stages and sign-offs from an empty build folder one by
+       one; ``make signoff`` as one command and ``signoff run --release``
+       have not run
+     - The release run.
