@@ -211,7 +211,8 @@ a cause behind a sign-off miss.
        delay line's quiet flag was registered, which cut the calibration
        clock-gate enables' cone at the south pins (R15: -0.414 ns) (run
        R16); one delay-line SRAM output at 64.49 fF against 64 fF in R16a,
-       repaired by the functional ECO's margin (run R16)
+       repaired by the functional ECO's margin, and the top signs off in
+       both power cases (run R16)
    * - C2
      - The top's grid fed the lower row over about 2 mm of TopMetal1 beside
        the partitions: 3.79% IR drop functional, 1.93% in shift (R12).

@@ -228,3 +228,28 @@ better test:
 * top, all logic: bit 5 of ``12 * weight_tap_held`` inverted in
   ``u_eq1``'s weight read address (``rtl/eq/yotei_eq_coeff.sv``, line
   270): the top bench reads back too few weight words of partition 1.
+
+Final sign-off, R16
+-------------------
+
+The final layout (flow of commit 25382a6, the functional ECO with its
+capacitance margin: two buffers, two hold buffers) was signed off in both
+power cases with an empty pending list, each run with ``--record``::
+
+   SIGNOFF PASS yotei_top-func: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS yotei_top-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal R16a's in the table above to the digits given (setup
++0.147 ns, hold +0.025 ns, 243.43 and 123.66 mW, IR 0.69% and 0.38%, the
+same tap currents), with 362,847 um2 of own cells. The own checks were
+run again on these final databases of both levels (``make
+signoff-checks``) and passed with the same figures. ``make handoff
+HANDOFF_RUN=R16`` wrote both levels' views at commit b8877b2 with clean
+manifests, and ``make handoff-sdc-check`` found every hand-off SDC equal to
+the project's constraints in 16 mode and corner pairs, within 0.034 ps of
+worst slack.
+
+Not run: ``make signoff`` as one command (the stages and sign-offs of this
+run were started one by one, and the partition was signed off at commit
+6c86fd7, whose flow builds the same partition), and ``signoff run
+--release``.

@@ -15,15 +15,12 @@ The final top of run R16: the four partitions on the east, the
 delay-line SRAMs on end in the two west corners with the west ports
 between them, and the top's own logic east of them.
 
-**The partition is signed off; the top's final sign-off is running.**
-Run R16 built both levels from an empty build folder with `make`.
-`yotei_eq` reads SIGNOFF PASS in the functional and the shift power case
-(commit 6c86fd7), recorded in `runs/signoff.csv`. The top's first layout
-of R16 (R16a) failed sign-off only on one SRAM output at 64.49 fF against
-64 fF and on stale pending rows; its final layout (commit 25382a6), with
-that output repaired, had passed every timing, electrical, IR, LVS and
-logic item when this was written, with routing, DRC, levels, goals and
-record still running. Release 1.0 has not been made.
+**Both levels are signed off.** Run R16 built both levels from an empty
+build folder with the flow's make targets. `yotei_eq` reads SIGNOFF PASS
+in the functional and the shift power case (commit 6c86fd7), and
+`yotei_top` reads SIGNOFF PASS in both cases (commit 25382a6), each run
+with `--record`, so `runs/signoff.csv` holds their figures. Release 1.0
+has not been made.
 
 ## Targets and results
 
@@ -36,7 +33,7 @@ record still running. Release 1.0 has not been made.
 | router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R16 | 6c86fd7 |
 | global route overflow, yotei_top | 0 | 0 | R16 | 6c86fd7 |
 | setup and hold at sign-off, yotei_top | 0 ns | setup +0.147 ns, hold +0.025 ns | R16 | 25382a6 |
-| sign-off verdict, yotei_top, both power cases | SIGNOFF PASS | running (R16a: FAIL on one SRAM output's capacitance) | R16 | 25382a6 |
+| sign-off verdict, yotei_top, both power cases | SIGNOFF PASS | SIGNOFF PASS | R16 | 25382a6 |
 | router markers, yotei_top | 0 | 0, and routing, DRC and LVS pass at sign-off | R16 | 25382a6 |
 | scan groups at the top | 2 ns apart, insertion within 0.3 ns | 2.802 ns apart at slow, 3.498 ns at fast; insertion within 0.227 ns slow, 0.094 ns fast | R16 | 25382a6 |
 | sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R16 | 25382a6 |
@@ -74,19 +71,17 @@ only in the top's ECO stages.
 Closed: specification, interface and review table; reference model and
 generated cases; the RTL, frozen (R13) with three later changes; the
 benches with mutants and coverage in CI; constraints by mode at both
-levels; the partition signed off in both power cases (R16) with its
-figures recorded; the review cases C1 to C6; the project's own checks on
+levels; both levels signed off in both power cases (R16) with their
+figures recorded; the hand-off views of R16 with their SDC check; the review cases C1 to C6; the project's own checks on
 R16's final databases (floorplan targets, hold-buffer share, scan-group
 arrivals, flat timing in func and shift at both corners, the shift
 boundary proof, scan shift through 40 chains, the reset check,
 final-netlist MBIST and capture), each failing on its bad inputs.
 
-Open: the top's final sign-off (running at this commit); `make signoff` as one command from a clean checkout has not run
+Open: `make signoff` as one command from a clean checkout has not run
 (R16 ran its stages and sign-offs one by one from an empty build folder);
 release 1.0 (`signoff run --release`) has not run; three mutant survivors
-(R16 record) await better tests; the hand-off views and notes
-(`doc/handoff.rst`) still give runs R14 and R15 where not brought to R16.
-`signoff/pending` is empty.
+(R16 record) await better tests. `signoff/pending` is empty.
 
 ## Tools
 
