@@ -74,13 +74,21 @@ FINAL_CHECKS := $(call final_spefs,CHECK_EQ,$(EQ)) $(call final_spefs,CHECK_TOP,
 .PHONY: signoff signoff-eq signoff-eq-shift signoff-top signoff-top-shift signoff-checks
 signoff: signoff-eq signoff-eq-shift signoff-top signoff-top-shift signoff-checks
 signoff-eq: $(EQ)/6_final.gds
-	$(SIGNOFF) signoff/yotei_eq.toml
+	$(SIGNOFF) signoff/yotei_eq.toml $(RELEASE_FLAGS)
 signoff-eq-shift: $(EQ)/6_final.gds
-	$(SIGNOFF) signoff/yotei_eq.toml $(SIGNOFF_SHIFT)
+	$(SIGNOFF) signoff/yotei_eq.toml $(SIGNOFF_SHIFT) $(RELEASE_FLAGS)
 signoff-top: $(TOP_BUILD)/6_final.gds signoff-eq
-	$(SIGNOFF) signoff/yotei_top.toml
+	$(SIGNOFF) signoff/yotei_top.toml $(RELEASE_FLAGS)
 signoff-top-shift: $(TOP_BUILD)/6_final.gds signoff-eq-shift
-	$(SIGNOFF) signoff/yotei_top.toml $(SIGNOFF_SHIFT)
+	$(SIGNOFF) signoff/yotei_top.toml $(SIGNOFF_SHIFT) $(RELEASE_FLAGS)
 signoff-checks: $(EQ)/6_final.gds $(TOP_BUILD)/6_final.gds
 	$(MAKE) -k $(FINAL_CHECKS) checks checks-scan-shift checks-reset-x checks-flat-timing checks-shift-boundary \
 	  netlist-mbist netlist-capture netlist-selftest
+
+# Release
+# The same runs with the release bars, under which an open item fails. Each
+# run compares its figures with runs/signoff.csv.
+RELEASE_FLAGS :=
+.PHONY: release
+release:
+	$(MAKE) -k signoff RELEASE_FLAGS=--release
