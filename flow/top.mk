@@ -34,16 +34,14 @@ TOP_EQ_VIEWS := $(TOP_EQ)/yotei_eq.lef $(TOP_EQ)/yotei_eq_slow.lib $(TOP_EQ)/yot
 
 TOP_LOAD := flow/scripts/load.tcl $(TOP_SDC) $(TOP_KIT) $(TOP_EQ_LEF) $(TOP_EQ_LIB)
 
-# Private, or a partition stage that make reaches through a top target
-# takes the top's settings (its final stage read the top's ECO source)
-$(TOP_BUILD)/%: private export TOP := yotei_top
-$(TOP_BUILD)/%: private export STAGE_DIR := $(TOP_BUILD)
-$(TOP_BUILD)/%: private export RTL_FILES := $(TOP_RTL)
-$(TOP_BUILD)/%: private export MACRO_LEFS := $(KIT_DIR)/lef/$(TOP_MACRO).lef $(TOP_EQ_LEF)
-$(TOP_BUILD)/%: private export MACRO_LIBS_SLOW := $(SRAM_LIB_DIR)/$(TOP_MACRO)_slow_1p08V_125C.lib $(TOP_EQ_LIB)
-$(TOP_BUILD)/%: private export SDC_FUNC := constraints/yotei_top_func.sdc
-$(TOP_BUILD)/%: private export CLOCK_PERIOD_PS := 7272
-$(TOP_BUILD)/%: private export SIGNAL_LAYERS := Metal2-TopMetal1
+$(TOP_BUILD)/%: export TOP := yotei_top
+$(TOP_BUILD)/%: export STAGE_DIR := $(TOP_BUILD)
+$(TOP_BUILD)/%: export RTL_FILES := $(TOP_RTL)
+$(TOP_BUILD)/%: export MACRO_LEFS := $(KIT_DIR)/lef/$(TOP_MACRO).lef $(TOP_EQ_LEF)
+$(TOP_BUILD)/%: export MACRO_LIBS_SLOW := $(SRAM_LIB_DIR)/$(TOP_MACRO)_slow_1p08V_125C.lib $(TOP_EQ_LIB)
+$(TOP_BUILD)/%: export SDC_FUNC := constraints/yotei_top_func.sdc
+$(TOP_BUILD)/%: export CLOCK_PERIOD_PS := 7272
+$(TOP_BUILD)/%: export SIGNAL_LAYERS := Metal2-TopMetal1
 
 # Synthesis needs no partition views. Slang still wants the partition's
 # macro among the cells, although the black box hides it. BLACKBOXES is
@@ -114,8 +112,8 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.hash
 TOP_FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 TOP_BACK_LOAD := $(TOP_LOAD) $(TOP_FAST_LIBS) flow/scripts/clock_tree.tcl $(TOP_EQ)/yotei_eq_slow.latency
-$(TOP_BUILD)/%: private export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(TOP_BUILD)/%: private export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
+$(TOP_BUILD)/%: export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+$(TOP_BUILD)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 $(TOP_EQ)/yotei_eq_%.latency: $(TOP_EQ)/yotei_eq_%.lib ;
 
 TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
@@ -130,7 +128,7 @@ $(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_1_cts.hash
 	$(call run_stage,env EQ_LATENCY_SLOW=$$(cat $(TOP_EQ)/yotei_eq_slow.latency) $(OPENROAD) flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
 
 # Hold in scan shift, with the shift constraints alone
-$(TOP_BUILD)/%: private export SDC_SHIFT := constraints/yotei_top_shift.sdc
+$(TOP_BUILD)/%: export SDC_SHIFT := constraints/yotei_top_shift.sdc
 $(TOP_BUILD)/5_1_shift.hash: $(TOP_BUILD)/5_1_cts.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/top/shift_hold.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(TOP_BUILD)/5_1_shift.odb: $(TOP_BUILD)/5_1_shift.hash
@@ -151,24 +149,27 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 # The top's router is stopped after 40 iterations. The first trial had 184
 # markers left after 30 minutes.
-$(TOP_BUILD)/%: private export DROUTE_END_ITER := 40
+# The two settings below go to the recipes only: as target settings, make
+# handed them to partition stages built for the top as well, and the
+# partition's final stage read the top's ECO source.
+DROUTE_END_ITER := 40
 $(TOP_BUILD)/5_3_droute.hash: $(TOP_BUILD)/5_2_route.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/detail_route.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
 	  DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(TOP_BUILD)/5_3_droute.odb: $(TOP_BUILD)/5_3_droute.hash
-	$(call run_stage,$(OPENROAD) flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_3_droute.log)
+	$(call run_stage,env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_3_droute.log)
 
 # Timing ECO stages on the routed database, one a mode: functional setup
 # and hold, then hold in scan shift, then in capture. Each repairs against
 # the previous database's extraction, made in a session of its own, and is
 # checked on its own extraction in the listed modes.
-$(TOP_BUILD)/%: private export SDC_CAPTURE := constraints/yotei_top_capture.sdc
+$(TOP_BUILD)/%: export SDC_CAPTURE := constraints/yotei_top_capture.sdc
 TOP_ECO_INPUTS := flow/top/mode_eco.tcl flow/top/mode_eco_check.tcl flow/scripts/extract.tcl \
   flow/scripts/extract_stage.tcl flow/scripts/route_antennas.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules
 # Runs a mode's ECO stage: its mode, source stage and the extraction it
 # starts from, then the checks of the listed modes on its result
 define mode_eco
-$(call run_stage,env ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_STAGE=$(4) \
+$(call run_stage,env ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_STAGE=$(4) DROUTE_END_ITER=$(DROUTE_END_ITER) \
   $(OPENROAD) flow/top/mode_eco.tcl,$(TOP_BUILD)/$(4).log)
 $(foreach mode,$(5),$(call run_stage,env MODE=$(mode) ECO_STAGE=$(4) $(OPENROAD) flow/top/mode_eco_check.tcl,$(TOP_BUILD)/$(4)_$(mode).log)
 )
@@ -192,12 +193,11 @@ $(TOP_BUILD)/5_6_capture_eco.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
 $(TOP_BUILD)/5_6_capture_eco.odb: $(TOP_BUILD)/5_6_capture_eco.hash
 	$(call mode_eco,capture,5_5_shift_eco,5_5_shift_eco_shift,5_6_capture_eco,capture shift func)
 
-$(TOP_BUILD)/%: private export FINAL_SOURCE := 5_6_capture_eco
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_6_capture_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(TOP_BUILD)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call run_stage,$(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
+	$(call run_stage,env FINAL_SOURCE=5_6_capture_eco $(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef: $(TOP_BUILD)/6_final.odb ;
 
 # GDS
