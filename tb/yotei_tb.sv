@@ -273,7 +273,8 @@ module yotei_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "resets", "arbitration": limit_us = 600.0;
-      "window", "mbist", "shift": limit_us = 300.0;
+      "window", "shift": limit_us = 300.0;
+      "mbist": limit_us = 400.0;
       "tap": limit_us = 150.0;
       default: limit_us = 500.0;
     endcase
@@ -1340,6 +1341,224 @@ module yotei_tb;
     end
   endtask
 
+  // Weight saturation
+  // With LOOP_EN low p stays 0, where the interpolator passes x[n-3] through
+  // unchanged, so constant samples give tap lines that the bench can follow.
+  // While |y| stays below TARGET, sign-error LMS moves every weight away
+  // from zero, so each track starts near a bound and is pushed into it. A
+  // second round at a low TARGET pulls the weights back inside.
+  localparam int READER_TAPS = WORD_WEIGHTS / 2;
+  localparam int SATURATION_GROUPS = 48;
+  localparam int SATURATION_TIMEOUT_CYCLES = 400;
+
+  int saturation_model [16][WORD_WEIGHTS];
+  int saturation_clamps [16][2];
+
+  function automatic int saturate(int value, int bits);
+    int high;
+
+    high = (1 << (bits - 1)) - 1;
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic int sign_of(int value);
+    return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+  endfunction
+
+  // Every track in a bin of its own
+  function automatic int saturation_bin(int track);
+    return (37 * track + 5) % 64;
+  endfunction
+
+  // |sample 0| + |sample 1| is at most 12, which keeps |y| below 127 with
+  // every weight at a bound.
+  function automatic int saturation_magnitude(int track, int row);
+    return (row == 0) ? 1 + track % 6 : 1 + (5 * track + 2) % 6;
+  endfunction
+
+  function automatic int saturation_sample(int track, int row);
+    return ((track + track / 4) % 2 == 0) ? saturation_magnitude(track, row) : -saturation_magnitude(track, row);
+  endfunction
+
+  // Local tracks 0 and 1 go to +2047, local tracks 2 and 3 to -2048
+  function automatic int saturation_start(int track, int index);
+    int offset;
+
+    offset = 4 * ((3 * index + track) % 13) * saturation_magnitude(track, index / READER_TAPS);
+    return (track < 8) ? 2047 - offset : -2048 + offset;
+  endfunction
+
+  // Lane words and weights of one round, following the arithmetic slot by slot
+  task automatic model_saturation_round(int target, int lms_shift, int pairs);
+    int line [2][2][READER_TAPS];
+    int error_sign [2];
+    int total;
+    int y;
+    int decision;
+    int half;
+    int gradient;
+    int difference;
+    int index;
+
+    half = (lms_shift == 0) ? 0 : 1 << (lms_shift - 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_count[lane] = 8 * pairs;
+      lane_received[lane] = 0;
+    end
+
+    for (int track = 0; track < 16; track++) begin
+      saturation_clamps[track][0] = 0;
+      saturation_clamps[track][1] = 0;
+      for (int slot = 0; slot < 2 * pairs; slot++) begin
+        total = 0;
+        for (int row = 0; row < 2; row++) begin
+          for (int tap = 0; tap < READER_TAPS; tap++) begin
+            line[slot % 2][row][tap] = (slot - 3 - tap >= 0) ? saturation_sample(track, row) : 0;
+            total += saturation_model[track][READER_TAPS * row + tap] * line[slot % 2][row][tap];
+          end
+        end
+        y = saturate((total + 512) >>> 10, 8);
+        decision = (y >= 0) ? 1 : -1;
+        error_sign[slot % 2] = sign_of(y - decision * target);
+        lane_expected[track % 4][8 * (slot / 2) + 2 * (track / 4) + slot % 2] =
+          {1'b1, 2'(track / 4), y >= 0, 8'(y)};
+
+        // Weight update once a pair
+        if (slot % 2 == 1) begin
+          for (int row = 0; row < 2; row++) begin
+            for (int tap = 0; tap < READER_TAPS; tap++) begin
+              index = READER_TAPS * row + tap;
+              gradient = error_sign[0] * line[0][row][tap] + error_sign[1] * line[1][row][tap];
+              difference = saturation_model[track][index] - ((gradient + half) >>> lms_shift);
+              if (difference != saturate(difference, 12)) begin
+                saturation_clamps[track][row]++;
+              end
+              saturation_model[track][index] = saturate(difference, 12);
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic check_saturation_weights(string context_text);
+    for (int track = 0; track < 16; track++) begin
+      for (int index = 0; index < WORD_WEIGHTS; index++) begin
+        expect_write(WIN_ADDR_ADDRESS, window_address(track % 4, track / 4, saturation_bin(track), index), OKAY,
+                     context_text);
+        expect_read(WIN_DATA_ADDRESS, OKAY, sign_extend_weight(12'(saturation_model[track][index])), '1,
+                    $sformatf("%s, track %0d weight %0d", context_text, track, index));
+      end
+    end
+  endtask
+
+  task automatic saturation_round(int target, int lms_shift);
+    string where;
+    int cycles;
+    bit waiting;
+
+    where = $sformatf("saturation at TARGET %0d and LMS_SHIFT %0d", target, lms_shift);
+    expect_write(TARGET_ADDRESS, 32'(target), OKAY, where);
+    expect_write(LMS_SHIFT_ADDRESS, 32'(lms_shift), OKAY, where);
+    model_saturation_round(target, lms_shift, SATURATION_GROUPS / 2);
+
+    // Stream
+    lanes_checked = 1'b1;
+    expect_write(CTRL_ADDRESS, CTRL_ENABLE | CTRL_ADAPT_EN, OKAY, where);
+    idle_cycles(16);
+    for (int group = 0; group < SATURATION_GROUPS; group++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        @(negedge clk);
+        smp_valid = 1'b1;
+        smp_phase = 2'(phase);
+        for (int lane = 0; lane < 4; lane++) begin
+          smp_data[16*lane +: 8] = 8'(saturation_sample(4 * phase + lane, 0));
+          smp_data[16*lane + 8 +: 8] = 8'(saturation_sample(4 * phase + lane, 1));
+        end
+      end
+    end
+    @(negedge clk);
+    drive_idle_bus();
+
+    // Drain
+    cycles = 0;
+    waiting = 1'b1;
+    while (waiting && cycles < SATURATION_TIMEOUT_CYCLES) begin
+      idle_cycles(1);
+      cycles++;
+      waiting = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_received[lane] < lane_count[lane]) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    expect_write(CTRL_ADDRESS, CTRL_ADAPT_EN, OKAY, where);
+    wait_idle(where);
+    lanes_checked = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_received[lane] != lane_count[lane]) begin
+        fail($sformatf("%s: lane %0d received %0d words, expected %0d", where, lane, lane_received[lane],
+                       lane_count[lane]));
+      end
+    end
+
+    check_saturation_weights(where);
+  endtask
+
+  task automatic test_saturation();
+    int at_bound;
+    int clamped;
+
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, "saturation setup");
+    wait_idle("saturation setup");
+    expect_write(DELAY_ADDRESS, 32'h0, OKAY, "saturation setup");
+    expect_write(BIN_SHIFT_ADDRESS, 32'h0, OKAY, "saturation setup");
+    for (int track = 0; track < 16; track++) begin
+      expect_write(CAL_ADDRESS + 12'(4 * track), 32'(saturation_bin(track)), OKAY, "saturation setup");
+    end
+    @(negedge clk);
+    servo_valid = 1'b1;
+    servo_pos = 16'h0;
+    @(negedge clk);
+    drive_idle_bus();
+
+    for (int track = 0; track < 16; track++) begin
+      for (int index = 0; index < WORD_WEIGHTS; index++) begin
+        saturation_model[track][index] = saturation_start(track, index);
+        expect_write(WIN_ADDR_ADDRESS, window_address(track % 4, track / 4, saturation_bin(track), index), OKAY,
+                     "saturation setup");
+        expect_write(WIN_DATA_ADDRESS, 32'(saturation_model[track][index]), OKAY, "saturation setup");
+      end
+    end
+    check_saturation_weights("saturation, weights as loaded");
+
+    // Into the bounds, then back inside
+    saturation_round(127, 0);
+    clamped = 0;
+    at_bound = 0;
+    for (int track = 0; track < 16; track++) begin
+      if (saturation_clamps[track][0] == 0 || saturation_clamps[track][1] == 0) begin
+        fail($sformatf("saturation: track %0d clamped %0d and %0d times by reader, both must reach the bound",
+                       track, saturation_clamps[track][0], saturation_clamps[track][1]));
+      end
+      clamped += saturation_clamps[track][0] + saturation_clamps[track][1];
+      for (int index = 0; index < WORD_WEIGHTS; index++) begin
+        if (saturation_model[track][index] == 2047 || saturation_model[track][index] == -2048) begin
+          at_bound++;
+        end
+      end
+    end
+    $display("saturation: %0d clamped updates, %0d of 160 weights end at a bound", clamped, at_bound);
+    saturation_round(16, 2);
+  endtask
+
   // Coefficient window
   task automatic test_window();
     logic [31:0] address;
@@ -1526,6 +1745,8 @@ module yotei_tb;
       expect_read(WIN_DATA_ADDRESS, OKAY, sign_extend_weight(12'h100 + 12'(tap * 211)), '1,
                   $sformatf("tap %0d after refused writes beyond the word", tap));
     end
+
+    check_window_bits();
   endtask
 
   // Window addressing
@@ -1549,6 +1770,40 @@ module yotei_tb;
       expect_write(WIN_ADDR_ADDRESS, neighbour_address(i), OKAY, "window addressing");
       expect_read(WIN_DATA_ADDRESS, OKAY, sign_extend_weight(neighbour_weight(i)), '1,
                   $sformatf("weight at window address %04h", neighbour_address(i)));
+    end
+  endtask
+
+  // Window address bits one at a time
+  // Address 0 and the twelve addresses one bit away from it (taps 1, 2, 4
+  // and 8, bins 1 to 32, local tracks 1 and 2) hold different weights in
+  // every partition, so a weight address bit that is lost or inverted on
+  // the way to any macro or back reads another entry's weight.
+  localparam int WEIGHT_ADDRESS_BITS = 12;
+
+  function automatic logic [31:0] single_bit_address(int partition, int bit_index);
+    logic [11:0] field;
+
+    field = (bit_index < 0) ? 12'd0 : 12'd1 << bit_index;
+    return window_address(partition, int'(field[11:10]), int'(field[9:4]), int'(field[3:0]));
+  endfunction
+
+  function automatic logic [11:0] single_bit_weight(int partition, int bit_index);
+    return 12'(12'h5A1 + 12'(173 * ((WEIGHT_ADDRESS_BITS + 1) * partition + bit_index + 1)));
+  endfunction
+
+  task automatic check_window_bits();
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bit_index = -1; bit_index < WEIGHT_ADDRESS_BITS; bit_index++) begin
+        expect_write(WIN_ADDR_ADDRESS, single_bit_address(partition, bit_index), OKAY, "window address bits");
+        expect_write(WIN_DATA_ADDRESS, 32'(single_bit_weight(partition, bit_index)), OKAY, "window address bits");
+      end
+    end
+    for (int partition = 3; partition >= 0; partition--) begin
+      for (int bit_index = WEIGHT_ADDRESS_BITS - 1; bit_index >= -1; bit_index--) begin
+        expect_write(WIN_ADDR_ADDRESS, single_bit_address(partition, bit_index), OKAY, "window address bits");
+        expect_read(WIN_DATA_ADDRESS, OKAY, sign_extend_weight(single_bit_weight(partition, bit_index)), '1,
+                    $sformatf("weight at window address %04h", single_bit_address(partition, bit_index)));
+      end
     end
   endtask
 
@@ -1783,6 +2038,115 @@ module yotei_tb;
     expect_write(WIN_DATA_ADDRESS, 32'h6B9, OKAY, "window after MBIST");
     expect_read(WIN_DATA_ADDRESS, OKAY, sign_extend_weight(12'h6B9), '1, "window after MBIST");
     expect_write(CTRL_ADDRESS, CTRL_ENABLE, OKAY, "enable after MBIST");
+
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, "disable before the March order check");
+    wait_idle("disable before the March order check");
+    check_march_order();
+  endtask
+
+  // March element order
+  // rst_n stops a run and keeps the macros as far as it got. Elements 1 to 4
+  // take two operations a word, one a cycle, and follow each other without
+  // a gap, so runs cut 512 cycles apart must find each element at the same
+  // word, in every partition. Elements 1 and 3 write ones, 2 and 4 zeros,
+  // and 3 and 4 run down from word 255.
+  localparam int MARCH_FIRST_CUT_CYCLES = 512;
+  localparam int MARCH_ELEMENT_CYCLES = 512;
+
+  function automatic logic [31:0] march_written(int element);
+    return (element % 2 == 1) ? 32'hFFFF_FFFF : 32'h0;
+  endfunction
+
+  // Word at position index in the element's own address order
+  task automatic march_word(int partition, int element, int index, int tap, output logic [31:0] data);
+    int address;
+
+    address = (element < 3) ? index : 255 - index;
+    expect_write(WIN_ADDR_ADDRESS, window_address(partition, address / 64, address % 64, tap), OKAY,
+                 "March order check");
+    read_register(WIN_DATA_ADDRESS, data);
+  endtask
+
+  // Words that the element wrote before the cut, found by bisection and
+  // confirmed on both sides of the edge in all three macros
+  task automatic march_progress(int partition, int element, output int words);
+    logic [31:0] data;
+    int low;
+    int high;
+    int middle;
+    int taps [3];
+
+    low = 0;
+    high = 256;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      march_word(partition, element, middle, 0, data);
+      if (data == march_written(element)) begin
+        low = middle + 1;
+      end else if (data == ~march_written(element)) begin
+        high = middle;
+      end else begin
+        fail($sformatf("March element %0d cut short: partition %0d word %0d reads %08h", element, partition,
+                       middle, data));
+        words = -1;
+        return;
+      end
+    end
+    words = low;
+
+    taps = '{0, 4, WORD_WEIGHTS - 1};
+    foreach (taps[i]) begin
+      if (words > 0) begin
+        march_word(partition, element, words - 1, taps[i], data);
+        if (data != march_written(element)) begin
+          fail($sformatf("March element %0d cut short: partition %0d tap %0d word %0d reads %08h, expected %08h",
+                         element, partition, taps[i], words - 1, data, march_written(element)));
+        end
+      end
+      if (words < 256) begin
+        march_word(partition, element, words, taps[i], data);
+        if (data != ~march_written(element)) begin
+          fail($sformatf("March element %0d cut short: partition %0d tap %0d word %0d reads %08h, expected %08h",
+                         element, partition, taps[i], words, data, ~march_written(element)));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_march_order();
+    int progress [5][4];
+    int cut;
+
+    for (int element = 1; element <= 4; element++) begin
+      cut = MARCH_FIRST_CUT_CYCLES + MARCH_ELEMENT_CYCLES * (element - 1);
+      expect_write(MBIST_CTRL_ADDRESS, 32'h1, OKAY, "MBIST start before a cut");
+      repeat (cut) @(negedge clk);
+      pulse_core_reset(8);
+      idle_cycles(8);
+      for (int partition = 0; partition < 4; partition++) begin
+        march_progress(partition, element, progress[element][partition]);
+      end
+      $display("mbist: rst_n %0d cycles after the start finds element %0d at word %0d %0d %0d %0d", cut, element,
+               progress[element][0], progress[element][1], progress[element][2], progress[element][3]);
+    end
+
+    for (int partition = 0; partition < 4; partition++) begin
+      if (progress[1][partition] <= 0 || progress[1][partition] >= 256) begin
+        fail($sformatf("rst_n %0d cycles after the start did not fall inside March element 1 of partition %0d",
+                       MARCH_FIRST_CUT_CYCLES, partition));
+      end
+      if (progress[1][partition] != progress[1][0]) begin
+        fail($sformatf("March element 1 at word %0d in partition %0d but %0d in partition 0 after the same cycles",
+                       progress[1][partition], partition, progress[1][0]));
+      end
+      for (int element = 2; element <= 4; element++) begin
+        if (progress[element][partition] != progress[1][partition]) begin
+          fail($sformatf("partition %0d: March element %0d at word %0d, %0d cycles after element 1 at word %0d",
+                         partition, element, progress[element][partition], MARCH_ELEMENT_CYCLES * (element - 1),
+                         progress[1][partition]));
+        end
+      end
+    end
   endtask
 
   // Scan shift
@@ -2072,7 +2436,11 @@ module yotei_tb;
     $display("yotei_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     reset_all();
     case (test_name)
-      "workload", "converge", "delays", "gaps", "rowswap": run_case(test_name);
+      "workload", "delays", "gaps", "rowswap": run_case(test_name);
+      "converge": begin
+        run_case("converge");
+        test_saturation();
+      end
       "offsets": begin
         run_case("offsets");
         pulse_core_reset(8);
