@@ -12,10 +12,13 @@ function is in the Yotei-RDC specification, the ports and registers in the
 Yotei-RDC interface, and what the neighbouring blocks must provide in the
 Integration notes.
 
-Measured figures come from run R16, in which both levels were rebuilt
-from an empty build folder and signed off in both power cases; a figure
-from an earlier run names it, and is one that R16 did not change (the
-abstract's geometry, the pin places). Values that the scripts or the
+These notes go with release 1.0. Measured figures come from run R16, in
+which both levels were rebuilt from an empty build folder and signed off
+in both power cases. Run R17 rebuilt both levels again from a clean
+checkout, with every stage database equal to R16's, signed them off with
+the release bars and wrote the views of the release, so every R16 figure
+holds for R17. A figure from an earlier run names it, and is one that R16
+did not change (the abstract's geometry, the pin places). Values that the scripts or the
 constraints set are called design values. The last section lists every
 open item with its figure.
 
@@ -34,7 +37,10 @@ whether the checkout had local changes, the run name and the SHA-256 of
 every source and view. ``make handoff-sdc-check`` reads each hand-off SDC
 and the project's SDC of its mode on the hand-off netlist and SPEF at the
 slow and fast corners, and requires the same worst slack and the same slack
-at every port. It passed on the views of run R16 at both levels, in 16 mode and corner pairs, each hand-off SDC reading the same slacks as sign-off within 0.034 ps.
+at every port. It passed on the views of run R17 at both levels, in 16
+mode and corner pairs, each hand-off SDC reading the same slacks as
+sign-off within 0.034 ps. The GDS holds the rows' filler and decap cells
+but no density fill (see Open items).
 
 Outline and layers
 ==================
@@ -461,17 +467,37 @@ TopMetal1 straps and the top at its taps.
 Open items
 ==========
 
-Both levels are signed off (SIGNOFF PASS in both power cases, R16), and
-the sign-off pending list is empty. The items below stay open.
+Both levels are signed off with the release bars (SIGNOFF PASS in both
+power cases, R17), and the sign-off pending list is empty. The items below
+stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (R16)
-     - cause and next step
-   * - clean rebuild as one command, release 1.0
-     - R16 ran the stages and sign-offs from an empty build folder one by
-       one; ``make signoff`` as one command and ``signoff run --release``
-       have not run
-     - The release run.
+     - figure
+     - what the chip must do
+   * - density fill
+     - the kit's density deck on the partition's GDS (R17 trial): Metal2
+       12.9%, Metal3 16.2%, Metal4 13.1%, Metal5 4.1% against a 35%
+       minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; after the
+       kit's filler script, Metal2 to Metal5 18% to 20%, TopMetal1 14.7%,
+       TopMetal2 47.4%
+     - The block carries no density fill and sign-off does not check
+       density. The chip's fill must reach the minimums over the block,
+       which the kit's filler script alone does not do between the
+       routed wires. Its capacitance is not in the SPEF.
+   * - power
+     - 243.4 mW functional, 123.7 mW in shift (R16)
+     - Estimates at the typical corner without glitch power; the supply
+       taps and the IR drop rest on them.
+   * - antenna on wires to partition inputs
+     - not checked at the top
+     - Nothing: these wires lie inside the block. The partition's
+       abstract has no gate area, so the top's antenna check skips them.
+   * - SRAM layout
+     - 2,304 off-grid Metal1 pin markers inside the kit's
+       RM_IHPSG13_1P_BLDRV (R17 trial, full deck on the partition)
+     - The kit's SRAMs are black boxes at sign-off. The markers are the
+       kit's own and lie in the partition's 256x48 macros; the top's
+       256x64 macros were not run through the full deck.

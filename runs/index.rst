@@ -182,6 +182,16 @@ figures are estimates.
      - 0 at both levels
      - pass at both levels
      - 611,972 (eq)
+   * - :doc:`r17_release`
+     - both
+     - clean rebuild equal to R16; release sign-off
+     - d1b33fe
+     - 0.150 (eq), 0.147 (top)
+     - 0.00 (eq), 0.00 (top)
+     - 0.026 (eq), 0.025 (top)
+     - 0 at both levels
+     - pass at both levels
+     - 611,972 (eq)
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -206,3 +216,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r14_closure_first_pass
    r15_closure_second_pass
    r16_clean_rebuild
+   r17_release

@@ -1,0 +1,153 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is the first complete Yotei-RDC: the top level ``yotei_top``
+with its four hardened ``yotei_eq`` partitions and 14 SRAMs, built in IHP
+SG13G2 at 137.5 MHz (7.272 ns) and signed off at both levels. It is the
+design of the closure runs, rebuilt from an empty build folder in run R17
+and judged there with the release bars, under which any open item fails.
+No function was added after run R16.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+     - state
+   * - RTL
+     - ``rtl/``
+     - frozen at commit 8b0e50d (R13), with three later changes, each
+       with its reason in the review table
+   * - testbench and cases
+     - ``tb/``, ``tests/cases/``, ``model/``
+     - 12 bench runs at both levels, with the checks of commit d1b33fe
+       for weight saturation, the weight address and the March element
+       order
+   * - constraints, one file a mode and level
+     - ``constraints/``
+     - func, shift, capture and mbist at both levels
+   * - flow
+     - ``Makefile``, ``flow/``
+     - Yosys and OpenROAD, synthesis to GDS, with thread counts pinned
+   * - sign-off configuration
+     - ``signoff/``
+     - locked limits, empty pending list
+   * - hand-off views
+     - ``make handoff`` into ``build/handoff/``
+     - GDS, abstract LEF, netlists, Liberty and SPEF at three corners, an
+       SDC a mode and corner, scan description, with a manifest; built
+       from the run's databases and not kept in the repository
+   * - documents
+     - ``doc/``, ``runs/``
+     - specification, interface, integration and hand-off notes, review
+       table, run records
+
+Sign-off
+--------
+
+``make release`` ran every sign-off with the release bars in run R17, on
+layouts rebuilt from an empty build folder that equal run R16's byte for
+byte, and compared each run's figures with R16's record::
+
+   SIGNOFF PASS yotei_eq-func: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS yotei_eq-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS yotei_top-func: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS yotei_top-shift: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``yotei_eq``
+     - ``yotei_top``
+   * - setup and hold, worst of every mode and corner
+     - +0.150 ns, +0.026 ns
+     - +0.147 ns, +0.025 ns
+   * - power, functional and shift (estimates)
+     - 52.6 mW, 24.4 mW
+     - 243.4 mW, 123.7 mW
+   * - static IR drop, functional and shift
+     - 0.049%, 0.030% (share 0.2%)
+     - 0.69%, 0.38% (share 1.4%)
+   * - outline
+     - 1209.60 x 967.68 um
+     - 3369.12 x 2135.70 um
+   * - cells, wire, utilization
+     - 399,422 um2, 1.16 m, 53.8%
+     - 362,847 um2 of own cells, 2.18 m, 73.6%
+   * - line and branch coverage, mutants caught
+     - 99.3% and 98.3%; 29 of 30, control 18 of 20
+     - 98.5% and 98.0%; 29 of 30, control 20 of 20
+
+The project's own checks passed on the same databases: flat timing in
+func and shift at both corners, scan groups 2.802 ns apart with 0.227 ns
+of insertion spread, scan shift through all 40 chains, the reset check,
+the shift boundary proof, hold buffers at 1.53% of cell area, and MBIST
+of all 14 SRAMs and the five single-group captures on the final
+netlists. The hand-off views of R17 passed their SDC check in 16 mode and
+corner pairs.
+
+To rebuild the release from a clean checkout: ``make release`` (or ``make
+signoff`` without the release bars) builds both levels and runs every
+sign-off and check, and ``make handoff HANDOFF_RUN=R17`` writes the
+views.
+
+Known limitations
+-----------------
+
+Each item below was found by a sign-off note, a trial or a mutant run,
+and none of them is on the sign-off pending list, which is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - effect and what would close it
+   * - no density fill in the GDS
+     - the kit's density deck on the partition without fill (R17 trial):
+       Metal2 12.9%, Metal3 16.2%, Metal4 13.1%, Metal5 4.1% against a
+       35% minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; the
+       kit's filler script brings TopMetal2 to 47.4% but Metal2 to Metal5
+       only to 18 to 20%
+     - The GDS holds filler and decap cells but no density fill, and
+       sign-off does not check density. The chip's fill must reach the
+       kit's minimums over the block, and the fill's capacitance is not in
+       the SPEF. Closing it needs fill in the database before the final
+       extraction, with the density rules in sign-off.
+   * - power figures
+     - 243.4 mW functional and 123.7 mW in shift at the top, 52.6 mW and
+       24.4 mW a partition (R16, reproduced in R17)
+     - Estimates: the typical corner, with activity from a zero-delay run
+       that leaves out glitch power. The IR drop rests on them, static and
+       with ideal supplies at the taps.
+   * - DRC scope at the release
+     - 0 markers
+     - The kit's extra rules are left out at a release of over 10,000
+       cells, and the SRAMs are black boxes. The density trial's full deck
+       found 2,304 off-grid Metal1 pin markers inside the kit's SRAM cell
+       RM_IHPSG13_1P_BLDRV and nothing in the block's own layout.
+   * - antenna at the partition pins
+     - not checked at the top
+     - The partition's abstract LEF carries no ANTENNAGATEAREA, so the
+       top's antenna check skips the wires that end on partition inputs.
+       Each such input drives a buffer inside the partition.
+   * - register proof of the partition
+     - 361 of 8,404 compare points on 20,000 random cycles
+     - The FIR accumulators are compared by simulation where the proof is
+       incomplete. Both proofs hold scan_en and scan_mode low; the scan
+       paths are covered by the scan shift and capture runs on the final
+       netlists.
+   * - mutant survivors
+     - partition 29 of 30 and control 18 of 20, top 29 of 30
+     - Each survivor is listed with its reason in run record R17. One is
+       equivalent, one is hidden by the simulator's part-select, one
+       differs only in the first clock of a reset, and one delays a loop
+       gain update by a cycle that the specification does not fix.
