@@ -5,7 +5,7 @@ Release notes
 Release 1.0
 ===========
 
-Release 1.0 is the first complete Yotei-RDC: the top level ``yotei_top``
+Release 1.0, commit f6eb843 (tag ``v1.0``), is the first complete Yotei-RDC: the top level ``yotei_top``
 with its four hardened ``yotei_eq`` partitions and 14 SRAMs, built in IHP
 SG13G2 at 137.5 MHz (7.272 ns) and signed off at both levels. It is the
 design of the closure runs, rebuilt from an empty build folder in run R17

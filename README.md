@@ -15,9 +15,9 @@ The final top of run R16: the four partitions on the east, the
 delay-line SRAMs on end in the two west corners with the west ports
 between them, and the top's own logic east of them.
 
-**Release 1.0** is the commit that adds this paragraph, tagged `v1.0`.
-Its RTL, bench, constraints and flow are those of commit d1b33fe, on which
-the release runs ran, and it adds only documents. Both levels are signed
+**Release 1.0** is commit f6eb843, tagged `v1.0`. Its RTL, bench,
+constraints and flow are those of commit d1b33fe, on which the release
+runs ran, and it adds only documents. Both levels are signed
 off with the release bars. Run R17 rebuilt both levels from a fresh clone
 into an empty build folder, and every stage database came out equal to
 run R16's.
