@@ -480,13 +480,14 @@ stay open.
    * - density fill
      - the kit's density deck on the partition's GDS (R17 trial): Metal2
        12.9%, Metal3 16.2%, Metal4 13.1%, Metal5 4.1% against a 35%
-       minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; after the
-       kit's filler script, Metal2 to Metal5 18% to 20%, TopMetal1 14.7%,
-       TopMetal2 47.4%
+       minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; the best
+       of three fill attempts reaches Metal2 27.0%, Metal3 28.0%, Metal4
+       38.0%, Metal5 45.9%, TopMetal1 14.3%, TopMetal2 46.8%
      - The block carries no density fill and sign-off does not check
        density. The chip's fill must reach the minimums over the block,
-       which the kit's filler script alone does not do between the
-       routed wires. Its capacitance is not in the SPEF.
+       which none of the three attempts did between the routed wires of
+       Metal2, Metal3 and under the TopMetal1 straps. Its capacitance is
+       not in the SPEF.
    * - power
      - 243.4 mW functional, 123.7 mW in shift (R16)
      - Estimates at the typical corner without glitch power; the supply

@@ -115,8 +115,9 @@ and none of them is on the sign-off pending list, which is empty.
      - the kit's density deck on the partition without fill (R17 trial):
        Metal2 12.9%, Metal3 16.2%, Metal4 13.1%, Metal5 4.1% against a
        35% minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; the
-       kit's filler script brings TopMetal2 to 47.4% but Metal2 to Metal5
-       only to 18 to 20%
+       best of three fill attempts (OpenROAD's fill with 2 um shapes
+       0.6 um apart) reaches Metal2 27.0%, Metal3 28.0%, Metal4 38.0%,
+       Metal5 45.9%, TopMetal1 14.3%, TopMetal2 46.8%
      - The GDS holds filler and decap cells but no density fill, and
        sign-off does not check density. The chip's fill must reach the
        kit's minimums over the block, and the fill's capacitance is not in

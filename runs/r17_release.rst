@@ -269,9 +269,66 @@ density rules it flagged 2,304 off-grid Metal1 pin shapes inside the
 kit's SRAM cell RM_IHPSG13_1P_BLDRV, which sign-off treats as a black box.
 The fill also went into the SRAM macros (Metal4 and above), since neither
 the block nor the kit's SRAM carries a no-fill marker. The top's density
-run was stopped unfinished after 28 minutes. Density fill stays open for
-release 1.0: it needs fill in the database before the final extraction,
-and the density rules in sign-off.
+run was stopped unfinished after 28 minutes.
+
+Two more attempts filled the partition's final database with OpenROAD's
+``density_fill`` on a copy (15 seconds), streamed it with the flow's GDS
+command and read it with the same density deck. The first used the
+platform's fill rules (``$FLOW_HOME/platforms/ihp-sg13g2/fill.json``:
+2 x 5 um shapes, 1.2 um apart and 1.0 um from other metal). The second
+used a copy of them in which Metal2 to Metal5 take 5 x 2 um and 2 x 2 um
+shapes, 0.6 um apart and 0.6 um from other metal, within the kit's fill
+rules of 0.42 um to metal, 5 um width at most and 4 um2 area at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - kit's filler
+     - platform rules
+     - 2 um shapes, 0.6 um apart
+   * - Metal2
+     - 35%
+     - 18.1%
+     - 18.5%
+     - 27.0%
+   * - Metal3
+     - 35%
+     - 19.9%
+     - 21.8%
+     - 28.0%
+   * - Metal4
+     - 35%
+     - 20.1%
+     - 25.1%
+     - 38.0%
+   * - Metal5
+     - 35%
+     - 19.0%
+     - 27.5%
+     - 45.9%
+   * - TopMetal1
+     - 25%
+     - 14.7%
+     - 14.3%
+     - 14.3%
+   * - TopMetal2
+     - 25%
+     - 47.4%
+     - 46.8%
+     - 46.8%
+
+The best of the three still leaves Metal2, Metal3 and TopMetal1 short.
+Metal2 and Metal3 carry most of the signal routing, between whose wires
+few free spots take a 2 x 2 um shape with 0.6 um to spare, and TopMetal1's
+fill
+keeps 4.9 um from the partition's supply straps, which stand 12.8 um
+apart, so none fits. Only the density deck ran on the last two fills, not
+the full deck. Density fill stays open for release 1.0. Closing it needs
+fill in the database before the final extraction, shapes and clearances
+chosen per layer against the kit's fill rules, and the density rules in
+sign-off.
 
 Not run
 =======

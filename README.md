@@ -87,8 +87,9 @@ boundary proof, scan shift through 40 chains, the reset check,
 final-netlist MBIST and capture), each failing on its bad inputs.
 
 Open: the GDS carries no density fill, and the kit's density rules fail
-on it (Metal2 to Metal5 at 4% to 16% against 35% in the partition, R17
-trial); power is an estimate at the typical corner from zero-delay
+on it (Metal2 to Metal5 at 4% to 16% against 35% in the partition; the
+best of three fill attempts still leaves Metal2 at 27.0%, Metal3 at 28.0%
+and TopMetal1 at 14.3% against 25%, R17 trials); power is an estimate at the typical corner from zero-delay
 activity; four mutants survive, each with its reason in the R17 record
 (one equivalent, one hidden by the simulator, two not observable by a
 bench written from the specification); the top's antenna check skips the
