@@ -493,9 +493,12 @@ stay open.
      - Estimates at the typical corner without glitch power; the supply
        taps and the IR drop rest on them.
    * - antenna on wires to partition inputs
-     - not checked at the top
+     - worst ratio 123.0 of 200 (61.5%, ``u_eq2/in_data[5]``), own check
+       on R17
      - Nothing: these wires lie inside the block. The partition's
-       abstract has no gate area, so the top's antenna check skips them.
+       abstract has no gate area, so sign-off's antenna check at the top
+       skips them, and ``make checks-partition-antenna`` checks them with
+       each input's gate area instead.
    * - SRAM layout
      - 2,304 off-grid Metal1 pin markers inside the kit's
        RM_IHPSG13_1P_BLDRV (R17 trial, full deck on the partition)

@@ -136,10 +136,16 @@ and none of them is on the sign-off pending list, which is empty.
        found 2,304 off-grid Metal1 pin markers inside the kit's SRAM cell
        RM_IHPSG13_1P_BLDRV and nothing in the block's own layout.
    * - antenna at the partition pins
-     - not checked at the top
+     - not checked by sign-off at the top; the own check after the
+       release reads the worst ratio at 123.0 of 200 (61.5%, on
+       ``u_eq2/in_data[5]``)
      - The partition's abstract LEF carries no ANTENNAGATEAREA, so the
        top's antenna check skips the wires that end on partition inputs.
-       Each such input drives a buffer inside the partition.
+       ``make checks-partition-antenna`` gives each of the 256 inputs the
+       gate area it drives inside the partition, without credit for the
+       antenna diode that each input also has, and checks the top's
+       routing again. It was added after the release runs and run on
+       R17's databases.
    * - register proof of the partition
      - 361 of 8,404 compare points on 20,000 random cycles
      - The FIR accumulators are compared by simulation where the proof is

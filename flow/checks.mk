@@ -34,11 +34,13 @@ CHECK_LIBS_top_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 run_check = $(1) > $(2) 2>&1; status=$$?; grep -v '^\[' $(2); exit $$status
 
 .PHONY: checks checks-ci checks-floorplan-eq checks-floorplan-top checks-hold \
-  checks-scan-arrival checks-scan-arrival-slow checks-scan-arrival-fast checks-selftest
+  checks-scan-arrival checks-scan-arrival-slow checks-scan-arrival-fast checks-selftest \
+  checks-partition-antenna selftest-partition-antenna
 
 # CI builds the partition only, so the top's checks run outside it
 checks-ci: checks-floorplan-eq checks-selftest
-checks: checks-floorplan-eq checks-floorplan-top checks-hold checks-scan-arrival
+checks: checks-floorplan-eq checks-floorplan-top checks-hold checks-scan-arrival checks-partition-antenna \
+  selftest-partition-antenna
 
 $(CHECKS) $(CHECKS)/cases $(CHECKS)/selftest:
 	mkdir -p $@
@@ -68,6 +70,18 @@ checks-scan-arrival-slow checks-scan-arrival-fast: checks-scan-arrival-%: $(CHEC
 	@$(call run_check,CHECK_ODB=$(CHECK_TOP_FINAL) CORNER=$* LIBS="$(CHECK_LIBS_top_$*)" \
 	  SDC=constraints/yotei_top_shift.sdc SPEF=$(CHECK_TOP_SPEF_$*) PARTITION_INSERTION=$< \
 	  $(OPENROAD) checks/scan_arrival.tcl,$(CHECKS)/arrival_yotei_top_$*.log)
+
+# Antenna ratios of the top's wires to partition inputs, which the
+# partition's abstract leaves unchecked at the top
+CHECK_TOP_DEF ?= build/yotei_top/6_final.def
+PARTITION_ANTENNA_ENV = EQ_ODB=$(CHECK_EQ_FINAL) EQ_LEF=$(CHECK_EQ_VIEWS)/yotei_eq.lef TOP_DEF=$(CHECK_TOP_DEF) \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS=$(KIT_DIR)/lef/$(TOP_MACRO).lef
+checks-partition-antenna: $(CHECK_EQ_FINAL) $(CHECK_TOP_DEF) | $(CHECKS)
+	@$(call run_check,$(PARTITION_ANTENNA_ENV) WORK=$(CHECKS)/partition_antenna python3 checks/partition_antenna.py,$(CHECKS)/partition_antenna.log)
+# Gate areas a thousand times too small must break the ratios
+selftest-partition-antenna: $(CHECK_EQ_FINAL) $(CHECK_TOP_DEF) | $(CHECKS)/selftest
+	@$(PARTITION_ANTENNA_ENV) WORK=$(CHECKS)/selftest/partition_antenna GATE_SCALE=0.001 \
+	  $(call SELFTEST,partition_antenna_small_gates,partition_antenna_small_gates) python3 checks/partition_antenna.py
 
 # Faulty inputs
 # The partition's case is its placed database with faults put in, the top's

@@ -123,6 +123,20 @@ exactly the expected messages: a missing netlist for MBIST and for
 capture, stuck bits in one macro's model, and netlists with capture
 faults planted.
 
+After the release runs, an own check was added for the one gap that
+sign-off's notes left at the top: ``antenna: not checked, for want of
+ANTENNAGATEAREA in the LEF: the inputs of yotei_eq``. ``make
+checks-partition-antenna`` reads, in the partition's final database, the
+gate area on each input's net (every input also carries an antenna diode,
+which is given no credit), writes a copy of the abstract with those areas,
+and runs OpenROAD's antenna check on the top's final DEF with it. On R17's
+databases (12 seconds)::
+
+   partition_antenna yotei_top: PASS, 256 partition input pins, worst cumulative area ratio 123.02 of 200 (u_eq2/in_data[5]), 61.5% of the limit, no credit for the partition's diodes
+
+With every gate area a thousand times smaller it fails, as its self-test
+requires: 107 net violations and 239 ratios over their limits.
+
 Hand-off views
 ==============
 

@@ -92,9 +92,12 @@ best of three fill attempts still leaves Metal2 at 27.0%, Metal3 at 28.0%
 and TopMetal1 at 14.3% against 25%, R17 trials); power is an estimate at the typical corner from zero-delay
 activity; four mutants survive, each with its reason in the R17 record
 (one equivalent, one hidden by the simulator, two not observable by a
-bench written from the specification); the top's antenna check skips the
-wires to partition inputs, whose abstract has no gate area. The release
-notes give each with its figure. `signoff/pending` is empty.
+bench written from the specification). The release notes give each with
+its figure. The top's antenna check skips the wires to partition inputs,
+whose abstract has no gate area; an own check (`make
+checks-partition-antenna`, part of `make signoff`) gives each input the
+gate area it drives and finds the worst ratio at 61.5% of its limit on
+R17's top. `signoff/pending` is empty.
 
 ## Tools
 
