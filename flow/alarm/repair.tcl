@@ -1,0 +1,130 @@
+# Timing repair of one mode on the alarm ECO's routed top
+#
+# As in release 1.0's mode stages (flow/top/mode_eco.tcl), each stage reads
+# one mode's constraints, repairs against the previous stage's extraction,
+# made in a session of its own, and routes only the nets it changed. Here
+# the cells of release 1.0 are neither moved nor sized: they are locked and
+# don't-touch, so repair works on the new cells and the buffers it adds.
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/route_antennas.tcl
+set mode $::env(ECO_MODE)
+set sdc [dict get [dict create func "" shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
+set source_stage $::env(STAGE_DIR)/$::env(ECO_SOURCE)
+set stage $::env(STAGE_DIR)/$::env(ECO_STAGE)
+load_back_end_stage $source_stage.odb 1 $sdc
+set block [ord::get_db_block]
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+foreach corner {slow fast} {
+  set spef $::env(STAGE_DIR)/$::env(ECO_SPEF)_$corner.spef
+  if {![file exists $spef]} {
+    error "$spef: the previous stage's extraction is missing"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Start cells of release 1.0
+set start_names {}
+set channel [open $::env(ECO_START_CELLS)]
+foreach name [split [read -nonewline $channel] "\n"] {
+  dict set start_names $name 1
+}
+close $channel
+
+set hold_margin 0.03
+set setup_margin 0.02
+set report [open $stage.summary.rpt w]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts $report [format "before: worst hold in %s %.3f ns" $mode $hold]
+set setup 0.0
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  puts $report [format "before: setup %.3f ns" $setup]
+}
+puts [format "%s repair: before, setup %.3f ns, hold %.3f ns" $mode $setup $hold]
+if {$hold >= $hold_margin && $setup >= 0.0 && $mode ne "func"} {
+  puts $report "no repair needed"
+  close $report
+  file copy -force $source_stage.odb $stage.odb
+  exit 0
+}
+
+# Places and masters before the repair
+set places {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set places $name [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $start_names $name] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+    dict set locked $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup < 0.0} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+detailed_placement
+dict for {name status} $locked {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch 0
+}
+
+# Nets of new, moved and resized cells
+set touched {}
+set moved_start 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+  if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+  if {[dict exists $start_names $name]} {
+    incr moved_start
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+if {$moved_start} {
+  error "$moved_start cells of release 1.0 moved or resized in the $mode repair"
+}
+if {[dict size $touched] == 0} {
+  puts $report "no repair needed"
+  close $report
+  file copy -force $source_stage.odb $stage.odb
+  exit 0
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+global_route -end_incremental
+puts $report "nets of new or moved cells: [dict size $touched], wires removed: $rerouted"
+
+set route_options [list -output_drc $stage.drc.rpt -verbose 1]
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
+}
+route_with_antenna_repair $filler_cells $route_options $stage.antenna.rpt
+write_db $stage.odb
+close $report
