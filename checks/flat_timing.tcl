@@ -130,10 +130,22 @@ if {[catch {
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     set missing {}
+    set open {}
+    set open_cells [dict create]
     foreach line [split $annotation "\n"] {
       if {![regexp {^ (\S+)$} $line -> name]} continue
       if {[llength [get_pins -quiet $name]]} {
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+        set pin [get_pins $name]
+        set net [get_nets -quiet -of_objects $pin]
+
+        # An output left open, such as that of a clock tree's dummy load,
+        # has no net, and OpenSTA names its net NULL. Looking up the loads
+        # of NULL warns once a pin, so these pins are counted instead.
+        if {$net eq "NULL" || [llength $net] == 0} {
+          lappend open $name
+          dict incr open_cells [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+          continue
+        }
       } elseif {[llength [get_ports -quiet $name]]} {
         set net [get_nets -quiet $name]
       } else {
@@ -144,6 +156,11 @@ if {[catch {
       if {[llength $loads] > 0} {
         lappend missing $name
       }
+    }
+    if {[llength $open]} {
+      set tally [lmap {cell count} [lsort -stride 2 -index 1 -integer -decreasing $open_cells] {format "%s %d" $cell $count}]
+      puts "note: [llength $open] driver pins drive no net and have no parasitics ([join $tally {, }]),\
+        such as [join [lrange $open 0 2] {, }]"
     }
     if {[llength $missing]} {
       error "[llength $missing] loaded drivers have no parasitics, the first: [lindex $missing 0]"
