@@ -7,7 +7,8 @@ plan alone, found thirteen faults (R1 to R13). Each finding below is
 a case that failed on the plan as first written, the fix now in the
 specification, and the test or run that covers it. A second reading of the
 plan (S1 to S5) found five more cases, which were fixed in the specification
-before the RTL was written. The state column says what has been run.
+before the RTL was written. The state column gives the final runs of
+release 1.0 (R16, and R17, which rebuilt R16's databases exactly).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ before the RTL was written. The state column says what has been run.
      - bench run ``converge``, weights started off target; the model shows
        the flipped sign does not converge, and the sign mutant must fail
        the run.
-     - passed: bench run ``converge`` in the top's sign-off bench (run R12), sign mutant caught (run R04)
+     - passed: bench run ``converge`` in the top's sign-off bench (run R17), sign mutant caught (run R04)
    * - R2
      - A track 0.1% slower than the sample rate has one slot in 1000 with no
        symbol; sending every slot as valid repeats a symbol or jumps mu.
@@ -37,14 +38,14 @@ before the RTL was written. The state column says what has been run.
        error and gradient are masked.
      - bench run ``offsets`` (offsets 0 to -0.5%); the model checks the
        decisions against the written bits and the skip count per track.
-     - passed: bench run ``offsets`` in the top's sign-off bench (run R12)
+     - passed: bench run ``offsets`` in the top's sign-off bench (run R17)
    * - R3
      - D = 0 with the read before the write returns a word 256 sample
        times old.
      - moderate
      - Each group writes first and reads later.
      - bench run ``delays`` at D = 0, 1 and 255.
-     - passed: bench run ``delays`` in the top's sign-off bench (run R12)
+     - passed: bench run ``delays`` in the top's sign-off bench (run R17)
    * - R4
      - A gap restarted the fill count, so one missing group at D = 255
        dropped 255 good sample times on every track.
@@ -52,7 +53,7 @@ before the RTL was written. The state column says what has been run.
      - A gap is an empty slot: nothing is written, addresses hold, frames
        wait. The fill count restarts only at enable and D changes.
      - bench run ``gaps`` at D = 0, 200 and 255.
-     - passed: bench run ``gaps`` in the top's sign-off bench (run R12)
+     - passed: bench run ``gaps`` in the top's sign-off bench (run R17)
    * - R5
      - A window read in flight when rst_n falls got no response; after an
        aresetn pulse a late completion answered the next read.
@@ -61,7 +62,7 @@ before the RTL was written. The state column says what has been run.
        was reset under it; late completions discarded after aresetn.
      - bench run ``resets``, each reset swept over a window read, a window
        write and a register write, then an access in the first cycle after.
-     - passed: bench run ``resets`` in the top's sign-off bench (run R12)
+     - passed: bench run ``resets`` in the top's sign-off bench (run R17)
    * - R6
      - Scanned reset synchronizers carry random fill in shift and clear
        their domain, so chains unload reset values.
@@ -69,7 +70,8 @@ before the RTL was written. The state column says what has been run.
      - In scan mode each synchronizer output is replaced by its raw reset
        pin.
      - scan shift simulation through all 40 chains on the final netlists.
-     - passed on the partition final netlist with the top placed netlist, all 40 chains (run R07), and on both levels' final netlists, 13,182 flops (run R12)
+     - passed: scan shift through all 40 chains on both levels' final
+       netlists, 318 to 363 flops a chain and 13,215 in all (run R17)
    * - R7
      - After a disable, a weight write to the last-read word is overwritten
        by the in-flight write-back after an OKAY.
@@ -78,7 +80,7 @@ before the RTL was written. The state column says what has been run.
        D and MBIST requests get SLVERR.
      - bench run ``window``, write at every delay 0 to 16 cycles after the
        disable, then read back.
-     - passed: bench run ``window`` in the top's sign-off bench (run R12)
+     - passed: bench run ``window`` in the top's sign-off bench (run R17)
    * - R8
      - MBIST from the test access port ran while the host wrote weights or
        enabled the channel, and an rst_n pulse restarted MBIST from a held
@@ -88,7 +90,7 @@ before the RTL was written. The state column says what has been run.
        enables low a cycle each side; a new TAP request only after the
        previous one was seen low.
      - bench run ``mbist``.
-     - passed: bench run ``mbist`` in the top's sign-off bench (run R12)
+     - passed: bench run ``mbist`` in the top's sign-off bench (run R17)
    * - R9
      - Both upper partitions' buses ran west along one 60 um channel with
        too few tracks.
@@ -96,7 +98,8 @@ before the RTL was written. The state column says what has been run.
      - MBIST local to each partition, parameters on a register bus,
        ``u_eq3`` routed down the column channel.
      - top-level global route with zero overflow in every channel.
-     - top global route with zero overflow on every layer (runs R06 and R12)
+     - passed: top global route with zero overflow on every layer (run
+       R16, whose databases R17 reproduced)
    * - R10
      - The macros on end have east-west Metal4 bars parallel to the Metal5
        straps, so most bars reach no strap.
@@ -104,7 +107,10 @@ before the RTL was written. The state column says what has been run.
      - A macro grid of TopMetal1 straps under 38.8 um pitch, stacked down
        to Metal4, over those macros.
      - partition grid and macro checks, IR map at the macro pins.
-     - partition grid check passes at sign-off (run R11); static IR drop 0.043% in the functional case and 0.029% in shift against the partition share of 0.2% (run R14); top grid and macro checks pass, top IR drop 3.79% functional and 1.93% shift against the top share of 1.4%, open (run R12)
+     - passed: grid and macro checks at sign-off on both levels; static IR
+       drop 0.049% functional and 0.030% in shift against the partition's
+       share of 0.2%, and 0.69% functional and 0.38% in shift against the
+       top's share of 1.4% (runs R16 and R17)
    * - R11
      - SRAM data and mask hold at slow is about 1.05 ns; one flop and one
        delay cell fall short, and BIST pins were not counted.
@@ -112,7 +118,10 @@ before the RTL was written. The state column says what has been run.
      - Macros clocked about 0.3 ns early, unused masks tied high, two delay
        cells a pin budgeted.
      - hold-buffer share at both levels; hold at slow on the SRAM pins.
-     - partition hold buffers 1.62% of cell area (run R09); hold met at every mode and corner at sign-off, 0.011 ns worst (run R11); top hold buffers 4.16%, the macro pins' hold met at the top; hold open at the partitions' scan inputs in shift (run R12)
+     - passed: hold met in every mode and corner at sign-off, SRAM pins
+       included, +0.026 ns worst in the partition and +0.025 ns in the top;
+       hold buffers 1.53% of cell area at each level against 10% (runs R16
+       and R17)
    * - R12
      - Aligned capture clocks turned a 2 ns group spread into 1.77 ns of
        hold on about 440 boundary bits.
@@ -120,7 +129,10 @@ before the RTL was written. The state column says what has been run.
      - The five groups' insertion delays stay within 0.3 ns at both
        corners.
      - hold at fast in capture; scan-group arrival script.
-     - scan-group insertion within 0.219 ns at slow and 0.137 ns at fast on the final top (run R12); capture hold at sign-off misses by 0.812 ns, only at the partitions' scan inputs, open (run R12)
+     - passed: scan-group insertion within 0.227 ns at slow and 0.094 ns
+       at fast, closest groups 2.802 ns and 3.498 ns apart; hold met in
+       capture and func at sign-off, +0.025 ns worst over every mode (runs
+       R16 and R17)
    * - R13
      - 14.544 - 7.3 ns leaves less than one clk period, so clk flops at the
        AXI ports miss setup.
@@ -129,7 +141,9 @@ before the RTL was written. The state column says what has been run.
        an aclk flop.
      - setup at slow in func on the s_axi budgets; first access after
        rst_n in the ``resets`` run.
-     - passed: setup at slow in func met on the s_axi budgets at sign-off, and the ``resets`` run (run R12)
+     - passed: setup at slow in func met on the s_axi budgets at sign-off,
+       +0.147 ns worst over every path (runs R16 and R17), and the
+       ``resets`` run (run R17)
    * - S1
      - A skip followed by a small negative timing correction put two
        symbols in one sample interval; mu wrapped and the track slipped by
@@ -139,7 +153,7 @@ before the RTL was written. The state column says what has been run.
        skip only at 1.5 and a floor at -0.5.
      - bench run ``offsets``, with a directed track that skips and is then
        pulled back.
-     - passed: bench run ``offsets`` in the top's sign-off bench (run R12)
+     - passed: bench run ``offsets`` in the top's sign-off bench (run R17)
    * - S2
      - An asynchronous reset assertion cleared request, address and data
        flops at different times around a clock edge, so a register write
@@ -150,7 +164,7 @@ before the RTL was written. The state column says what has been run.
        enables are blocked one cycle earlier; coefficients survive rst_n.
      - ``resets`` run; the crossings check of sign-off on the reset
        synchronizers.
-     - passed: ``resets`` run and the crossings check at sign-off (run R12)
+     - passed: ``resets`` run and the crossings check at sign-off (run R17)
    * - S3
      - Aligned capture on five tester clocks leaves only the 50 ps hold
        uncertainty for pin skew between groups.
@@ -159,10 +173,10 @@ before the RTL was written. The state column says what has been run.
        capture constraints time each group alone.
      - capture-mode timing; integration notes state the tester rule; the
        capture procedure on the final netlists, one group pulsed.
-     - passed: capture procedure on the R12 final netlists, each of the five
-       groups pulsed alone matched an evaluation of the synthesized netlist
-       and the stopped groups came back unchanged (run R14); capture timing
-       open with the top's scan-input hold
+     - passed: capture procedure on the final netlists, each of the five
+       groups pulsed alone matched the synthesized netlists' next state and
+       the stopped groups held (run R17); capture timing met at sign-off,
+       hold +0.025 ns worst over every mode (runs R16 and R17)
    * - S4
      - A leading-row change while streaming used stale words as valid, and
        the fill count was one group short.
@@ -170,7 +184,7 @@ before the RTL was written. The state column says what has been run.
      - LEAD_ROW changes only while idle; a group is forwarded only once
        D + 1 valid groups, itself included, have been written.
      - bench run ``rowswap``; ``delays`` at D = 1.
-     - passed: bench runs ``rowswap`` and ``delays`` in the top's sign-off bench (run R12)
+     - passed: bench runs ``rowswap`` and ``delays`` in the top's sign-off bench (run R17)
    * - S5
      - A TAP MBIST start and an enable write accepted in the same cycle let
        the channel stream while MBIST owned the macros.
@@ -178,7 +192,7 @@ before the RTL was written. The state column says what has been run.
      - A TAP start is taken only with no register access arriving or
        outstanding and the channel idle, and sets busy in that cycle.
      - bench run ``arbitration``.
-     - passed: bench run ``arbitration`` in the top's sign-off bench (run R12)
+     - passed: bench run ``arbitration`` in the top's sign-off bench (run R17)
 
 Closure cases
 =============
@@ -210,9 +224,9 @@ a cause behind a sign-off miss.
        markers; setup +0.147 ns and clocks pass at sign-off after the
        delay line's quiet flag was registered, which cut the calibration
        clock-gate enables' cone at the south pins (R15: -0.414 ns) (run
-       R16); one delay-line SRAM output at 64.49 fF against 64 fF in R16a,
-       repaired by the functional ECO's margin, and the top signs off in
-       both power cases (run R16)
+       R16); one delay-line SRAM output at 64.49 fF against 64 fF in R16's
+       first sign-off, repaired by the functional ECO's margin, and the top
+       signs off in both power cases (runs R16 and R17)
    * - C2
      - The top's grid fed the lower row over about 2 mm of TopMetal1 beside
        the partitions: 3.79% IR drop functional, 1.93% in shift (R12).
@@ -223,8 +237,8 @@ a cause behind a sign-off miss.
      - passed: 0.50% (VSS) and 0.43% (VDD) functional at 250.0 mW, 0.27%
        and 0.21% in shift at sign-off, against 1.4% (run R15); with the
        power taps brought to the north edge through the ground rail, 0.69%
-       and 0.66% functional at 243.4 mW, 0.38% and 0.33% in shift (run
-       R16a)
+       and 0.66% functional at 243.4 mW, 0.38% and 0.33% in shift (runs
+       R16 and R17)
    * - C3
      - A partition's scan inputs were port budgets: timed against a zero
        clock arrival in shift and for setup against clk in the functional
@@ -239,7 +253,7 @@ a cause behind a sign-off miss.
        the same run; flat timing passes in shift at both corners; scan
        shift passes through 40 chains (run R15). The scan groups stand
        2.802 ns apart at slow once the aclk root was built of strong
-       buffers (R15: 1.862 ns) (run R16a)
+       buffers (R15: 1.862 ns) (runs R16 and R17)
    * - C4
      - Reader 0's accumulated register stood 430 um from its adder tree:
        setup -0.192 ns after three sizing attempts (R09).
@@ -272,4 +286,79 @@ a cause behind a sign-off miss.
      - passed for ``scan_in[0]`` (run R14) and for ``det_data`` in func
        (hold +0.036 ns, run R15); capture hold +0.040 ns before the
        capture ECO stage, aclk flops 0.17 ns after the clk flops at slow,
-       port skew 0.293 ns at sign-off (run R16a)
+       port skew 0.293 ns at sign-off (runs R16 and R17)
+
+Release 1.1
+===========
+
+The MSE alarm of release 1.1 changes the register map and is made as an
+ECO on release 1.0's top, so it had the same review before design work,
+from the requirements, the plan with the change and the released design.
+Each finding below was checked against the released RTL and documents and
+fixed in the plan, which is now the specification's section Release 1.1:
+MSE alarm and the interface's section MSE alarm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - E1
+     - The first plan made MSE_LIMIT a 31-bit sum, which cannot be
+       written: the top passes only ``s_axi_wdata[15:0]`` to the slave,
+       and the write path is 16 bits. At W = 10 a limit of 0x0001_8000
+       would be taken as 0x8000 and every window would alarm, and
+       0x0002_0000 would read back 0 and turn the alarm off.
+     - serious
+     - MSE_LIMIT is a 16-bit mean square error per sample, L. A bit sets
+       when floor(S / 2^W) > L, with the threshold L x 2^W + 2^W - 1
+       formed once in the register file. The write path and the unread
+       upper data pins stay as in release 1.0.
+     - bench: thresholds at W = 0, 10 and 15 with L at 1, 96 and 65,535,
+       a window just above the threshold and one at it; a write of bits
+       above 15, which read back 0. No sum can pass the threshold at
+       L = 65,535, so those cases check that the bit stays clear.
+     - open
+   * - E2
+     - The interface's rule for a write and a read in the same cycle
+       (write first, the read returns the written value) is wrong for a
+       write-one-to-clear register. With MSE_ALARM at 0x0001, a write of
+       0x0001 and a read in one cycle return 0x0000, or 0x0001 if a
+       publish sets the bit again.
+     - moderate
+     - The read returns the register after the write: cleared bits read 0
+       unless a publish set them again (set wins), stated in the
+       interface.
+     - bench: a write and a read of MSE_ALARM in the same cycle, with and
+       without a publish on the write's edge.
+     - fixed in the plan; test pending
+   * - E3
+     - New arms in the read multiplexer change the next state of every
+       read-data bit, so copying the changed cones would replace the whole
+       16-to-1 multiplexer over 496 MSE and 256 CAL bits, with its
+       single-cycle path: several times the planned patch.
+     - moderate
+     - The RTL patch keeps release 1.0's read multiplexer and ORs the new
+       read data into the read-data register's input after it, decoded
+       from the address. Release 1.0 reads 0 at both new addresses and in
+       STATUS bit 4.
+     - sign-off's frozen figures (cells added and removed, nets routed
+       again) against the estimate; equivalence of the ECO's netlist with
+       the patched synthesis and with the patched RTL.
+     - open
+   * - E4
+     - The final database is filled, so with every start cell locked no
+       site is free for a new cell, and removing fill without a named
+       exception fails the placement keep.
+     - minor
+     - Fill is removed before placement and put back after it. Fill and
+       the swept gates are the only placement exceptions, each named with
+       its reason.
+     - the ECO's frozen placement item: no start cell moved, and removals
+       only in those two classes.
+     - open

@@ -292,7 +292,7 @@ SLVERR and change nothing. Unused bits read 0.
    * - 0x00C
      - STATUS
      - RO
-     - 0 IDLE, 1 DRAINED, 2 FILLED, 3 MBIST_BUSY
+     - 0 IDLE, 1 DRAINED, 2 FILLED, 3 MBIST_BUSY, 4 ALARM (OR of MSE_ALARM)
    * - 0x010
      - TARGET
      - RW
@@ -329,6 +329,14 @@ SLVERR and change nothing. Unused bits read 0.
      - WIN_DATA
      - RW
      - 11..0 weight at WIN_ADDR, read sign-extended
+   * - 0x038
+     - MSE_LIMIT
+     - RW
+     - 15..0 L, mean square error per sample
+   * - 0x03C
+     - MSE_ALARM
+     - RW1C
+     - 15..0, bit t for track t (the track of MSE[t])
    * - 0x100 + 4t
      - CAL[t]
      - RW
@@ -354,22 +362,98 @@ following are refused with SLVERR and change nothing:
   busy.
 
 TARGET, LMS_SHIFT, LOOP, BIN_SHIFT, MSE_WINDOW and CAL can be written at any
-time and take effect within a few cycles.
+time and take effect within a few cycles. MSE_LIMIT and MSE_ALARM can be
+read and written at any time, and their timing is given in section MSE
+alarm.
 
 Every read-write register resets to 0 on ``rst_n``. MBIST_CTRL reads 0.
+MSE_ALARM is write-one-to-clear: a 1 in bit t of the written data clears
+bit t, and a 0 leaves it as it is.
+
+MSE_LIMIT, MSE_ALARM and STATUS bit 4 are new in release 1.1. Release 1.0
+answers every read and write at 0x038 and 0x03C with SLVERR and reads 0 in
+STATUS bit 4, so firmware can tell the two releases apart by a read of
+MSE_LIMIT.
 
 Ordering
 ========
 
 The slave serves one transfer at a time. When a write (address and data)
 and a read are both waiting in the same aclk cycle, the write is served
-first and the read returns the written value. Window accesses, parameter
+first and the read returns the register as the write left it. That is the
+written value for every register except MSE_ALARM, whose case is given in
+section MSE alarm. Window accesses, parameter
 broadcasts and MBIST starts are taken by the register file one at a time,
 and a start from the test access port is taken only in a cycle in which no
 register access is arriving or outstanding. A write that disables the
 channel is answered once the delay line has forwarded its last group, so a
 window access issued after that response sees the channel idle as soon as
 the partitions have finished their last write-back.
+
+MSE alarm
+=========
+
+Bit t of MSE_ALARM is set when track t publishes a sum S in ``MSE[t]``
+with S > L x 2^W + 2^W - 1, that is floor(S / 2^W) > L, while L is not
+zero (L = MSE_LIMIT, W = MSE_WINDOW). The comparison is made on the clk
+edge after the publish, and the bit is set on that edge. Every published
+sum is compared exactly once. STATUS.ALARM is high while any bit of
+MSE_ALARM is set. With L at 0 no bit is set. The Yotei-RDC specification
+(section Release 1.1: MSE alarm) gives worked thresholds.
+
+Only ``s_axi_wdata[15:0]`` reach the register file. A write of bits 31..16
+of MSE_LIMIT is therefore ignored, and those bits read 0, as do bits 31..16
+of MSE_ALARM.
+
+Where requests meet on these registers, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a publish over the threshold sets bit t on the clk edge on which a
+       write of MSE_ALARM with bit t at 1 clears it
+     - bit t is set after the edge: the set wins, because it is a new
+       event
+   * - a write and a read of MSE_ALARM waiting in the same aclk cycle
+     - the write is served first, and the read returns MSE_ALARM after the
+       write. A cleared bit reads 0 unless a publish of its track set it
+       again, on the write's edge or in the clk cycles before the read is
+       served. With MSE_ALARM at 0x0001, a write of 0x0001 and a read
+       return 0x0000, or 0x0001 if track 0 published over the threshold
+       in that time.
+   * - a write of MSE_LIMIT or MSE_WINDOW on the clk edge of a comparison
+     - the comparison uses L and W as they stood before that edge, and the
+       written value applies from the next comparison
+   * - a write of MSE_WINDOW in the middle of a track's window
+     - the track's next published sum covers every sample since its window
+       began, which in general is neither 2^W of the old nor of the new W,
+       and it is compared as it is, against the threshold of its
+       comparison edge. For example, with W changed from 10 to 4 after 600
+       samples of a track, the next sample of that track publishes the sum
+       of 601 samples against the threshold for W = 4. Firmware should
+       clear MSE_ALARM once every track has published one full window at
+       the new W.
+
+Each reset or clear alone does the following to the two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - MSE_LIMIT and MSE_ALARM
+   * - ``rst_n``
+     - both cleared to 0, and a comparison pending at the reset is dropped
+   * - ``aresetn``
+     - both kept, and comparisons go on. A write of either register in
+       flight when the reset arrives may or may not take effect, since its
+       response is discarded, so firmware reads the register back.
+   * - a write of CTRL.ENABLE to 0
+     - both kept. Sums published while the channel drains are compared.
+   * - the monitors' clear when the channel is enabled
+     - both kept. ``MSE[t]`` holds its last sum, and the next comparison
+       of track t follows its next publish.
 
 Test access port
 ================

@@ -378,6 +378,8 @@ the partition does and adds e^2 to the accumulator of its track. After 2^W
 valid samples of a track (W = ``MSE_WINDOW``, 0 to 15) the sum is published
 in ``MSE[t]`` and the accumulator restarts. Accumulators and counts clear
 when the channel is enabled. Published values hold until replaced.
+Release 1.1 adds an alarm on the published sums (section Release 1.1: MSE
+alarm).
 
 Clocks, resets and modes
 ========================
@@ -572,3 +574,220 @@ head flops of each partition are clocked from the end of that wire through
 buffers of the tree's own kind, padded to the partition's flops' arrival.
 The delay-line macros are clocked about 0.2 ns ahead of the top's flops and
 the coefficient macros about 0.3 ns ahead of the partition's.
+
+Clock insertion and on-chip variation
+-------------------------------------
+
+At the slow corner the top's flops see clk 3.774 ns after the ``clk`` pin,
+and the partitions' flops are balanced to the same arrival, of which
+1.778 ns is the partition's own tree behind its clock pin (R16). The
+remaining 2.0 ns is the top's share. The distance from the
+clock ports to the far partitions sets it, and the balance then carries it
+to every other group.
+
+The clock ports and the groups' clock muxes sit on the west edge at about
+y = 870 um, between the delay-line macros, and each partition's clock pin
+is at the middle of its south edge. The wire to ``u_eq1``'s pin therefore
+runs about 2.7 mm east and 0.8 mm south along the south strip, and the one
+to ``u_eq3``'s pin 2.7 mm east and 0.3 mm north along the row channel.
+With a buffer every 500 um (six repeaters to ``u_eq1``, five to ``u_eq3``,
+four to ``u_eq0`` and three to ``u_eq2``), the port buffer, the mux and the
+wire take about 2 ns to the farthest pin, and ``u_eq1`` is the latest
+group. The nearer partitions' pins are padded up to it. The top's own
+flops would see clk about 1.9 ns after the pin through the mux and an
+ordinary tree, against 3.6 ns for the partitions' flops, both on estimated
+wires when the tree was built. The core root therefore takes 21 buffers and the register port root
+32, so that the top's flops meet the latency written into the partition's
+view (clock-tree stage of R16). That balance is what the scan groups and
+the port budgets ask for: every group within 0.3 ns of the others, and
+every budget counted from the mean arrival.
+
+The constraints apply the 5% derate, early and late, to every cell and net
+delay, and the timer gives the pessimism back only on the part of the clock
+path that both ends of a path share. Each group's clock leaves from its own
+mux, so between a top flop and a partition port register that shared part
+is only the ``clk`` pin and its port buffer. Nearly the whole insertion is
+unshared on both sides. A setup check takes the launch clock 5% late and
+the capture clock 5% early, and a hold check takes them the other way
+round, so each side costs about 5% of its unshared insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - launch side
+     - capture side
+     - clock cost, setup and hold alike
+   * - top flop to partition input
+     - 5% of 3.77 ns (top flop), 0.19 ns
+     - 5% of 2.0 ns (partition clock pin), 0.10 ns
+     - about 0.29 ns
+   * - partition output to top flop
+     - 5% of 2.0 ns (pin) plus 1.78 ns (inside the view's
+       clock-to-output arc), 0.19 ns
+     - 5% of 3.77 ns (top flop), 0.19 ns
+     - about 0.38 ns
+
+The partition's 1.78 ns is scaled only where its view carries it in a delay
+arc. At a partition input it lies inside the view's setup and hold arcs,
+which the derate on cell and net delays leaves as they are. The data path
+adds 5% of its own delay on top of the clock cost.
+
+About 0.2 ns of each figure comes from the top's share, 5% of 2.0 ns on
+each side: on the partition's side as the wire to its pin, and on the
+top's side as the balance buffers that match it. The requirements put the
+clock ports on the west edge, so that share stays. The cost comes out of
+the half period that each side of a partition port has (3.636 ns in func
+and mbist), about a tenth of it, and every port path meets setup and hold
+with it at sign-off (R17). This explains the figures only, and nothing in
+the design changes for it.
+
+Release 1.1: MSE alarm
+======================
+
+Release 1.0 publishes each track's error sum in ``MSE[t]``, so firmware
+that wants to know whether a track's equalization has degraded has to
+poll sixteen registers. Release 1.1 compares every published sum with a
+limit and keeps a sticky bit for each track, so one read of STATUS tells
+firmware that some track went over, and one read of MSE_ALARM which. The
+partitions do not change. Their RTL, databases, views and sign-off stay
+those of release 1.0.
+
+Registers
+---------
+
+Two registers and one STATUS bit are added. Their access rules, and every
+case in which requests meet on them, are in the interface description
+(Yotei-RDC interface, section MSE alarm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+   * - 0x038
+     - MSE_LIMIT
+     - RW
+     - 15..0 L, mean square error per sample, reset 0
+   * - 0x03C
+     - MSE_ALARM
+     - RW1C
+     - 15..0, bit t for track t (the track of ``MSE[t]``)
+   * - 0x00C
+     - STATUS
+     - RO
+     - 4 ALARM, the OR of MSE_ALARM
+
+Bit t of MSE_ALARM belongs to the track published in ``MSE[t]``, which
+arrives on detector-bus lane t mod 4 with local track tag t / 4 (rounded
+down). It is set when that track publishes a sum S with floor(S / 2^W) > L
+while L is not zero, W being ``MSE_WINDOW``. In integers this is
+
+    S > L x 2^W + 2^W - 1
+
+so the threshold is L shifted up by W with the W bits below it all ones,
+at most 31 bits. With L at 0, the reset value, no bit is ever set. A set
+bit stays set until firmware writes a 1 to it or ``rst_n`` clears it.
+
+We keep the limit as a mean per sample, so that one value of L holds at
+every window. It also fits the 16-bit write path of release 1.0, in which
+the slave takes ``s_axi_wdata[15:0]`` only and ``s_axi_wdata[31:16]`` stay
+unread. A limit on the sum itself would need up to 30 bits at W = 15,
+which that path cannot carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - L
+     - threshold L x 2^W + 2^W - 1
+     - the bit sets from
+   * - 10
+     - 96
+     - 99,327
+     - S = 99,328, a mean of 97 over 1,024 samples
+   * - 0
+     - 96
+     - 96
+     - S = 97. The sum is one squared error, so the first that sets it is
+       100 (e = 10 or -10), and an error of 9 or -9 (81) does not
+   * - 15
+     - 65,535
+     - 2,147,483,647 (2^31 - 1)
+     - never, since no 31-bit sum exceeds it
+
+A squared error is at most 128^2 = 16,384 (y = -128 with TARGET 0), so a
+sum is at most 16,384 x 2^W, which is 536,870,912 at W = 15. A limit of
+16,384 or more therefore never sets a bit at any window, and 16,383 sets
+one only on a window in which every error is -128.
+
+Logic
+-----
+
+The comparison runs in the cycle after the publish, so the alarm adds
+nothing to the accumulate and publish path, which is the monitor's longest.
+Each track has a publish flag, which is high for the one cycle after its
+sum was published. A lane carries one sample a cycle, so at most one of its
+four flags is high, and it selects that track's ``published`` register
+into the lane's one 31-bit comparator. The comparator's result with L not
+zero sets the track's sticky flop on the next edge. Every published sum is
+therefore compared exactly once, at the edge after its publish.
+
+The threshold is formed once, in the register file, and held in a 31-bit
+register. That register is loaded on the edge that writes MSE_LIMIT or
+MSE_WINDOW, from the written value and the other register, so it always
+matches the two registers. A comparison at edge E thus uses L and W as they
+stood before E, and a write on edge E applies from the next comparison.
+
+The new state is one 31-bit comparator a lane, a publish flag a track, the
+16 sticky flops of MSE_ALARM, the 16-bit MSE_LIMIT and the threshold
+register. We estimate it by hand at 50 to 80 registers and 400 to 700
+cells, against 10,913 of the top's own cells (R01). Sign-off of the ECO
+gives the real figures.
+
+Read data
+---------
+
+The read multiplexer of release 1.0 is kept as it is. In release 1.0 it
+gives 0 at 0x038 and 0x03C and in STATUS bit 4, so the new read data
+(MSE_LIMIT, MSE_ALARM and STATUS bit 4, decoded from the address) is ORed
+into the read-data register's input after it. The error response changes
+only at the two new addresses. Written as new arms of the multiplexer, the
+patch would change the next state of every read-data bit, and the ECO would
+have to replace the whole 16-to-1 multiplexer over 496 MSE and 256 CAL
+bits, together with its single-cycle path, which is several times the
+planned patch.
+
+The ECO
+-------
+
+Release 1.1 is made as a functional ECO on the top's final database of
+release 1.0. The RTL, bench and scripts of release 1.0 stay as they are,
+so that ``make`` still rebuilds release 1.0 exactly. The changes to the
+RTL and to the bench are a patch in ``eco/``, which make applies to a copy.
+
+The ECO is a scripted stage on that final database. The patched copy is
+synthesized with the top's synthesis script. The fan-in cones of the new
+and changed registers are copied into the database, and the gates that are
+left without a load are swept. The database is filled, so the filler and
+decap cells are removed first and every other cell of the start is
+locked. Only the new cells are placed, in the logic column next to their
+fan-in, and fill is put back after them.
+
+The new flops are scan flops. They are appended to the top group's eight
+chains, which stay eight and none over 500 flops, and hang on the existing
+leaf nets of the clock tree. Where a leaf would pass its fanout limit of 8,
+a new leaf buffer takes part of its load. The touched nets are routed
+again, and setup and hold are repaired on the changed cones in each mode.
+Extraction and GDS follow as in release 1.0.
+
+The ECO has its own sign-off configuration with the same locked limits and
+a frozen table whose start is the final top database of release 1.0. It
+keeps at least the ports, pins, pin order, outline and placement. The only
+placement exceptions are the fill and the swept gates, each named by
+pattern with its reason. The partitions enter as in release 1.0, with
+their views and power of that release. The cells added, removed and
+resized and the nets routed again are read from sign-off's frozen figures
+and set against the estimate above.
