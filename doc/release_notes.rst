@@ -2,6 +2,34 @@
 Release notes
 =============
 
+Release 1.1 (in progress, not released)
+=======================================
+
+Release 1.1 adds the MSE alarm: a 16-bit limit per sample (MSE_LIMIT),
+one sticky alarm bit a track (MSE_ALARM, write one to clear) and their OR
+in STATUS bit 4, so that firmware learns of a degraded track without
+polling the sixteen MSE registers. It is made as a functional ECO on
+release 1.0's final top, and the partitions, their views and their
+sign-off stay those of release 1.0.
+
+It is not built yet. The RTL patch, the synthesis of the patched copy, the
+cone extraction and the ECO stage exist, and run R18 placed the 1,527 new
+cells on 1.0's top with every start cell locked. Its detailed route of the
+ECO's 2,156 nets had 7,122 violations left after six iterations and was
+stopped, so the repairs, the final views, sign-off, the own checks and the
+hand-off views of 1.1 have not run. The alarm's bench cases are not
+written yet.
+
+Known limitations found while planning it:
+
+- The sum of a window is at most 2^29 (2^15 samples of at most 128
+  squared), so a limit of 16,384 or more never sets an alarm.
+- At W = 0 the sum is one squared error, so only perfect squares occur.
+- The ID register still reads 0x5954_0100. Firmware can tell 1.1 from 1.0
+  only by the SLVERR that 1.0 answers at 0x038.
+- The plan's estimate of 400 to 700 added cells is corrected to about
+  1,500 from the first synthesis of the patch (run R18).
+
 Release 1.0
 ===========
 

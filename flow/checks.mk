@@ -93,7 +93,10 @@ $(CHECKS)/cases/%.odb: $(CHECK_CASES)/%.tcl | $(CHECKS)/cases
 	$(call run_stage,env CASE_DIR=$(CHECKS)/cases $(OPENROAD) $<,$(CHECKS)/cases/$*.log)
 
 # Each check on each faulty input must fail with exactly the expected
-# messages
+# messages. The missing-input cases name a file that is never written, at
+# the path their expected messages give, so that they hold for any output
+# folder.
+CHECK_MISSING := build/checks/cases/missing.odb
 SELFTEST = checks/selftest.py $(1) $(CHECK_CASES)/$(2).expected $(CHECKS)/selftest/$(1).log --
 SELFTEST_CASES := eq-faults top-faults floorplan-missing hold-excess hold-missing \
   arrival-close-slow arrival-close-fast arrival-no-tree
@@ -105,12 +108,12 @@ selftest-eq-faults: $(CHECKS)/cases/eq_faults.odb | $(CHECKS)/selftest
 selftest-top-faults: $(CHECKS)/cases/top_faults.odb | $(CHECKS)/selftest
 	@CHECK_ODB=$< $(call SELFTEST,top_faults,top_faults) $(OPENROAD) checks/floorplan_targets.tcl
 selftest-floorplan-missing: | $(CHECKS)/selftest
-	@CHECK_ODB=$(CHECKS)/cases/missing.odb $(call SELFTEST,floorplan_missing,missing_database) \
+	@CHECK_ODB=$(CHECK_MISSING) $(call SELFTEST,floorplan_missing,missing_database) \
 	  $(OPENROAD) checks/floorplan_targets.tcl
 selftest-hold-excess: $(CHECKS)/cases/tiny_tree.odb | $(CHECKS)/selftest
 	@CHECK_ODB=$< $(call SELFTEST,hold_excess,hold_excess) $(OPENROAD) checks/hold_buffers.tcl
 selftest-hold-missing: | $(CHECKS)/selftest
-	@CHECK_ODB=$(CHECKS)/cases/missing.odb $(call SELFTEST,hold_missing,missing_database) \
+	@CHECK_ODB=$(CHECK_MISSING) $(call SELFTEST,hold_missing,missing_database) \
 	  $(OPENROAD) checks/hold_buffers.tcl
 selftest-arrival-close-slow selftest-arrival-close-fast: selftest-arrival-close-%: \
   $(CHECKS)/cases/tiny_tree.odb | $(CHECKS)/selftest

@@ -81,6 +81,9 @@ $(FLAT_SESSIONS_fast): checks-flat-timing-%-fast: checks/flat_timing.tcl $(FLAT_
 # tightened clock runs with ideal clocks and no parasitics, so that its
 # figures come from the fault and not from the state of the back end.
 FLAT_CASES := tests/cases/checks
+# The missing-input cases name a file that is never written, at the path
+# their expected messages give, so that they hold for any output folder.
+FLAT_MISSING := build/flatsta/cases/missing.spef
 FLAT_SELFTEST = checks/selftest.py $(1) $(FLAT_CASES)/$(2).expected $(FLAT)/selftest/$(1).log --
 FLAT_SELFTEST_CASES := tight unlinked missing-spef unannotated unmatched unclocked
 FLAT_CASE_ENV = MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" CLOCKS=ideal \
@@ -107,7 +110,7 @@ selftest-flat-unlinked: $(FLAT_TOP_NETLIST) $(FLAT)/cases/yotei_eq_unlinked.v | 
 	@env $(FLAT_CASE_ENV) EQ_NETLIST=$(FLAT)/cases/yotei_eq_unlinked.v \
 	  $(call FLAT_SELFTEST,flat_unlinked,flat_unlinked) $(FLAT_STA) checks/flat_timing.tcl
 selftest-flat-missing-spef: $(FLAT_TOP_NETLIST) $(FLAT_EQ_NETLIST) $(FLAT)/yotei_top_estimated.spef | $(FLAT)/selftest
-	@env $(FLAT_CASE_ENV) TOP_SPEF=$(FLAT)/yotei_top_estimated.spef EQ_SPEF=$(FLAT)/cases/missing.spef \
+	@env $(FLAT_CASE_ENV) TOP_SPEF=$(FLAT)/yotei_top_estimated.spef EQ_SPEF=$(FLAT_MISSING) \
 	  $(call FLAT_SELFTEST,flat_missing_spef,flat_missing_spef) $(FLAT_STA) checks/flat_timing.tcl
 selftest-flat-unannotated: $(FLAT)/yotei_top.v $(FLAT)/yotei_eq.v $(FLAT)/yotei_top_estimated.spef \
   $(FLAT)/cases/yotei_eq_unannotated.spef | $(FLAT)/selftest

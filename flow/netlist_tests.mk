@@ -64,7 +64,11 @@ $(NETLIST_TESTS)/cases/capture_faults_top.v: $(NETLIST_CASES)/capture_faults.py 
 	python3 $< $(NETLIST_TOP) $(NETLIST_EQ) $(NETLIST_TESTS)/cases
 $(NETLIST_TESTS)/cases/capture_faults_eq.v: $(NETLIST_TESTS)/cases/capture_faults_top.v ;
 
-# Each test must fail on its faulty input with exactly the expected messages
+# Each test must fail on its faulty input with exactly the expected
+# messages. The missing-input cases name a file that is never written, at
+# the path their expected messages give, so that they hold for any output
+# folder.
+NETLIST_MISSING := build/netlist_tests/cases/missing.v
 NETLIST_SELFTEST = checks/selftest.py $(1) $(NETLIST_CASES)/$(2).expected $(NETLIST_TESTS)/selftest/$(1).log --
 NETLIST_SELFTEST_CASES := mbist-stuck-bits capture-faults mbist-missing capture-missing
 .PHONY: netlist-selftest $(NETLIST_SELFTEST_CASES:%=netlist-selftest-%)
@@ -82,8 +86,8 @@ netlist-selftest-capture-faults: $(NETLIST_TESTS)/cases/capture_faults_top.v $(N
 	  $(NETLIST_TESTS)/selftest/capture $(NETLIST_MODELS)
 netlist-selftest-mbist-missing: $(NETLIST_MODELS) | $(NETLIST_TESTS)/selftest
 	@$(call NETLIST_SELFTEST,netlist_mbist_missing,missing_netlist) python3 checks/netlist_mbist.py \
-	  $(NETLIST_TESTS)/cases/missing.v $(NETLIST_TESTS)/cases/missing.v $(NETLIST_TESTS)/selftest/mbist $(NETLIST_MODELS)
+	  $(NETLIST_MISSING) $(NETLIST_MISSING) $(NETLIST_TESTS)/selftest/mbist $(NETLIST_MODELS)
 netlist-selftest-capture-missing: $(NETLIST_MODELS) | $(NETLIST_TESTS)/selftest
 	@$(call NETLIST_SELFTEST,netlist_capture_missing,missing_netlist) python3 checks/netlist_capture.py \
-	  $(NETLIST_TESTS)/cases/missing.v $(NETLIST_TESTS)/cases/missing.v $(NETLIST_TOP_SYNTH) $(NETLIST_EQ_SYNTH) \
+	  $(NETLIST_MISSING) $(NETLIST_MISSING) $(NETLIST_TOP_SYNTH) $(NETLIST_EQ_SYNTH) \
 	  $(CELL_LIB_SLOW) $(NETLIST_TESTS)/selftest/capture $(NETLIST_MODELS)

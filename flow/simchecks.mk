@@ -61,7 +61,11 @@ $(SIMCHECKS)/cases/sim_reset_faults_top.v: $(SIM_CASES)/sim_reset_faults.py buil
 	python3 $^ $(SIMCHECKS)/cases
 $(SIMCHECKS)/cases/sim_%_eq.v: $(SIMCHECKS)/cases/sim_%_top.v ;
 
-# Each check must fail on its faulty input with exactly the expected messages
+# Each check must fail on its faulty input with exactly the expected
+# messages. The missing-input cases name a file that is never written, at
+# the path their expected messages give, so that they hold for any output
+# folder.
+SIM_MISSING := build/simchecks/cases/missing.v
 SIM_SELFTEST = checks/selftest.py $(1) $(SIM_CASES)/$(2).expected $(SIMCHECKS)/selftest/$(1).log --
 SIM_SELFTEST_CASES := scan-faults reset-faults scan-missing reset-missing
 .PHONY: $(SIM_SELFTEST_CASES:%=selftest-sim-%)
@@ -79,7 +83,7 @@ selftest-sim-reset-faults: $(SIMCHECKS)/cases/sim_reset_faults_top.v $(SIMCHECKS
 	  $(SIMCHECKS)/selftest/reset $(RESET_MODELS)
 selftest-sim-scan-missing: $(SCAN_MODELS) | $(SIMCHECKS)/selftest
 	@$(call SIM_SELFTEST,sim_scan_missing,sim_missing_netlist) python3 checks/scan_shift.py \
-	  $(SIMCHECKS)/cases/missing.v $(SIMCHECKS)/cases/missing.v $(SIMCHECKS)/selftest/shift $(SCAN_MODELS)
+	  $(SIM_MISSING) $(SIM_MISSING) $(SIMCHECKS)/selftest/shift $(SCAN_MODELS)
 selftest-sim-reset-missing: $(RESET_MODELS) | $(SIMCHECKS)/selftest
 	@$(call SIM_SELFTEST,sim_reset_missing,sim_missing_netlist) python3 checks/reset_xcheck.py \
-	  $(SIMCHECKS)/cases/missing.v $(SIMCHECKS)/cases/missing.v $(SIMCHECKS)/selftest/reset $(RESET_MODELS)
+	  $(SIM_MISSING) $(SIM_MISSING) $(SIMCHECKS)/selftest/reset $(RESET_MODELS)

@@ -192,6 +192,16 @@ figures are estimates.
      - 0 at both levels
      - pass at both levels
      - 611,972 (eq)
+   * - :doc:`r18_alarm_eco_first_pass`
+     - yotei_top (release 1.1 ECO)
+     - detailed routing of the ECO's nets, stopped unconverged (7,122 violations after 6 iterations)
+     - ae5b55e
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - not checked
+     - 1,527 cells added
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -217,3 +227,4 @@ counts leave out buffers and tie cells (``make sizing``,
    r15_closure_second_pass
    r16_clean_rebuild
    r17_release
+   r18_alarm_eco_first_pass

@@ -27,16 +27,36 @@ the figures that R16 recorded in `runs/signoff.csv`, and the project's own
 checks passed on the final databases. The release notes list what 1.0
 contains and its known limitations.
 
+## Release 1.1 (not built)
+
+Release 1.1 adds the MSE alarm (MSE_LIMIT, MSE_ALARM and STATUS.ALARM)
+as a functional ECO on release 1.0's final top, while the partitions stay
+those of 1.0. It is not built and not signed off. The RTL patch
+(`eco/rtl.patch`), its synthesis, the cone extraction and the ECO stage
+exist (`make alarm-eco`, flow in `flow/alarm.mk`, sign-off configuration
+`signoff/yotei_top_1_1.toml`). Run R18 (commit ae5b55e) placed the 1,527
+new cells with every start cell locked, but its detailed route of the
+2,156 touched nets had 7,122 violations after six iterations and was
+stopped. The repairs, final views, sign-off, own checks and hand-off of
+1.1 have not run, and the bench cases of the alarm are not written yet.
+Until the ECO routes, `make signoff` stops at its stage, and `make
+signoff-1.0` signs off release 1.0 as before. The 1.1 runs of the bench, coverage and mutants stand in `make ci-1.1`,
+outside `make ci`: without the alarm's bench cases the 1.0 bench fails
+on the patched copy, since it expects SLVERR at 0x038.
+The plan's estimate of 400 to 700 added cells is corrected to about
+1,500 from the first synthesis of the patch (run R18).
+
 ## Targets and results
 
-Layout figures were measured in run R16 and reproduced exactly by run
-R17, whose databases are R16's byte for byte. Bench figures come from
-R17's sign-off at commit d1b33fe.
+These are release 1.0's figures. Layout figures were measured in run R16
+and reproduced exactly by run R17, whose databases are R16's byte for
+byte. Bench and cell-count figures come from R17's sign-off at commit
+d1b33fe: logic cells leave out buffers and ties, and placed cells are
+sign-off's count of the final layout. The placed-stage slack trials of
+R02 and R03 are in the run table.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| clock, placed slow corner, yotei_eq | WNS no worse than -0.36 ns | -0.05 ns (TNS -0.08) | R02 | a06d431 |
-| clock, placed slow corner, yotei_top | WNS no worse than -0.36 ns | 0.00 ns | R03 | a06d431 |
 | sign-off verdict with the release bars, both levels, both power cases | SIGNOFF PASS | SIGNOFF PASS | R17 | d1b33fe |
 | setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup +0.150 ns, hold +0.026 ns | R16, R17 | 6c86fd7, d1b33fe |
 | router markers, yotei_eq | 0 | 0, and routing, DRC and LVS pass at sign-off | R16, R17 | 6c86fd7, d1b33fe |
@@ -45,8 +65,9 @@ R17's sign-off at commit d1b33fe.
 | router markers, yotei_top | 0 | 0, and routing, DRC and LVS pass at sign-off | R16, R17 | 25382a6, d1b33fe |
 | scan groups at the top | 2 ns apart, insertion within 0.3 ns | 2.802 ns apart at slow, 3.498 ns at fast; insertion within 0.227 ns slow, 0.094 ns fast | R16, R17 | 25382a6, d1b33fe |
 | sustained throughput (`FIGURE drive_msps`) | at least 549 | 550.1 | R17 | d1b33fe |
-| cells per partition | about 18,000 | 18,976 at TAPS 5 | R01 | a06d431 |
-| top's own cells | about 12,000 | 10,913 | R01 | a06d431 |
+| logic cells per partition | about 18,000 | 19,237 (20,702 synthesized, 26,173 placed) | R17 | d1b33fe |
+| top's own logic cells | about 12,000 | 11,176 (11,911 synthesized, 18,262 placed) | R17 | d1b33fe |
+| logic cells in all, top and four partitions | about 84,000 | 88,124 | R17 | d1b33fe |
 | SRAMs | 14 | 14 | R01 | a06d431 |
 | partition utilization | 54% | 53.80% final | R16, R17 | 6c86fd7, d1b33fe |
 | partition outline | 1.25:1, at most 1,175,000 um2 | 1209.60 x 967.68 um (1,170,506 um2) | R16, R17 | 6c86fd7, d1b33fe |
@@ -99,6 +120,14 @@ checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
+Also open: release 1.1 (see above), whose own items are all still to run.
+Since release 1.0, the flat-timing check names the clock tree's dummy
+loads in one note line instead of 935 warnings a run, and its unclocked
+self-test, which had failed since the head flops were added (commit
+eb90e4c), accepts them and passes again. The worst setup and hold path of
+each level and mode at sign-off (start, end, clock arrivals, largest cell
+and wire delays) is not yet recorded.
+
 ## Tools
 
 The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
@@ -111,10 +140,14 @@ its verdict SIGNOFF PASS signs the design off.
 
     make ci              # the test command: bench, coverage, flow checks, early sign-off
     make eq-gds          # partition to GDS in build/yotei_eq
-    make top-gds         # top to GDS, with the partition's views
-    make signoff         # both levels from a clean checkout, sign-off and own checks
-    make release         # the same with the release bars, under which an open item fails
-    make handoff         # hand-off views of each level, with a manifest
+    make top-gds         # release 1.0's top to GDS, with the partition's views
+    make alarm-gds       # release 1.1's top: the alarm ECO on 1.0's top, in build/yotei_top_1_1
+    make signoff         # partition and 1.1 top from a clean checkout, sign-off and own checks
+    make signoff-1.0     # the same for release 1.0's top
+    make release         # make signoff with the release bars, under which an open item fails
+    make release-1.0     # make signoff-1.0 with the release bars
+    make ci-1.1          # bench, coverage and mutants on the patched copy of release 1.1
+    make handoff         # hand-off views of release 1.1 (make handoff-1.0 for 1.0), with a manifest
     make handoff-sdc-check  # hand-off SDCs against the project's constraints
     make netlist-tests   # MBIST, capture, shift and reset on the final netlists
     make sizing          # partition cell counts at TAPS 5 and 6
