@@ -79,10 +79,10 @@ $(FLAT_SESSIONS_fast): checks-flat-timing-%-fast: checks/flat_timing.tcl $(FLAT_
 # Faulty inputs
 # Each must make the check fail with exactly the expected messages. The
 # tightened clock runs with ideal clocks and no parasitics, so that its
-# figures come from the fault and not from the state of the back end.
+# figures come from the fault and not from the state of the back end. The
+# missing-input case names a file that is never written, at the path its
+# expected messages give, so that it holds for any output folder.
 FLAT_CASES := tests/cases/checks
-# The missing-input cases name a file that is never written, at the path
-# their expected messages give, so that they hold for any output folder.
 FLAT_MISSING := build/flatsta/cases/missing.spef
 FLAT_SELFTEST = checks/selftest.py $(1) $(FLAT_CASES)/$(2).expected $(FLAT)/selftest/$(1).log --
 FLAT_SELFTEST_CASES := tight unlinked missing-spef unannotated unmatched unclocked
