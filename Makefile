@@ -11,6 +11,7 @@ include flow/eq.mk
 -include flow/flatsta.mk
 -include flow/handoff.mk
 -include flow/netlist_tests.mk
+-include flow/worst_paths.mk
 include flow/sizing.mk
 
 # Continuous integration
