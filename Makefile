@@ -21,10 +21,9 @@ CI := build/ci
 CI_RUNS := top-bench eq-bench top-coverage top-mutants eq-mutants eq-early top-early
 CI_1.1_RUNS := top-1.1-bench top-1.1-coverage top-1.1-mutants
 
-# Release 1.1's runs join ci once its bench cases have landed: the 1.0 bench
-# expects SLVERR at the alarm's addresses, which 1.1 answers OKAY.
+# Release 1.0's bench runs on 1.0's RTL, and release 1.1's on the patched copy
 .PHONY: ci ci-1.1 $(CI_RUNS:%=ci-%) $(CI_1.1_RUNS:%=ci-%)
-ci: $(CI_RUNS:%=ci-%) ci-eq checks-ci
+ci: $(CI_RUNS:%=ci-%) ci-1.1 ci-eq checks-ci
 ci-1.1: $(CI_1.1_RUNS:%=ci-%)
 ci-top-bench:
 	$(SIGNOFF) signoff/yotei_top.toml --only lock,design,bench --out $(CI)/top_bench
@@ -69,6 +68,21 @@ $(RUN_PICTURES):
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$< PICTURE_PNG=build/pictures/$(notdir $@) PICTURE_WIDTH=2400 \
 	  $(OPENROAD) flow/scripts/picture.tcl > build/pictures/$(notdir $@).log 2>&1
 	convert build/pictures/$(notdir $@) -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+
+# Release 1.1's top from its GDS, whole and close up, with the cells that
+# the ECO added in red
+PYTHON_EXE ?= python3
+ALARM_PICTURES := runs/img/top_1_1_final.png runs/img/top_1_1_eco_cells.png
+.PHONY: pictures-1.1
+pictures-1.1: $(ALARM_PICTURES)
+$(ALARM_PICTURES) &: $(ALARM)/6_final.gds $(ALARM)/6_final.odb $(ALARM)/start_cells.txt flow/alarm/picture.tcl \
+  flow/alarm/picture.py
+	mkdir -p build/pictures
+	PICTURE_ODB=$(ALARM)/6_final.odb PICTURE_START_CELLS=$(ALARM)/start_cells.txt \
+	  PICTURE_BOXES=build/pictures/top_1_1_boxes.txt $(OPENROAD) flow/alarm/picture.tcl > build/pictures/top_1_1_boxes.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/alarm/picture.py $(ALARM)/6_final.gds build/pictures/top_1_1_boxes.txt \
+	  build/pictures/top_1_1_final.png build/pictures/top_1_1_eco_cells.png 2400 > build/pictures/top_1_1.log 2>&1
+	$(foreach picture,$(ALARM_PICTURES),convert build/pictures/$(notdir $(picture)) -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$(picture) &&) true
 
 # Sign-off of every level from a clean checkout
 # Release 1.1 is the partition of release 1.0 and the top with the MSE
