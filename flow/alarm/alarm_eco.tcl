@@ -37,7 +37,6 @@ puts $report "filler removed: $fill_count cells"
 set channel [open $::env(STAGE_DIR)/start_cells.txt w]
 puts $channel [join [lsort [dict keys $start_cells]] "\n"]
 close $channel
-global_route -start_incremental
 
 # Nets the ECO touches, routed again at the end
 set touched {}
@@ -169,7 +168,7 @@ foreach gate $swept {
   puts $report "  $gate"
 }
 
-# Placement
+# Start points
 # Each new cell starts at the mean of the cells it connects to, repeated
 # until the new cells settle; the clock, reset and scan pins don't pull.
 proc inst_center {inst} {
@@ -215,6 +214,16 @@ foreach inst $new_cells {
   $inst setLocation {*}$place
   $inst setPlacementStatus PLACED
 }
+
+# Spreading
+# Left at the mean of their connections, the new cells crowd the MSE
+# monitors' corner of the logic column, and global routing there did not
+# clear its overflow in 50 iterations. The placer spreads them from those
+# points, with every start cell locked, before the clock, reset and scan
+# pins are joined to their nearest tree nets. At release 1.0's density of
+# 0.65 the rows near the monitors, already at about that, pushed them far
+# away and the routed length rose by a third, so they get 0.8.
+global_placement -skip_initial_place -density 0.8 -pad_left 1 -pad_right 1
 
 # Tree nets: the root and every net behind a chain of buffers from it
 proc tree_nets {root} {
@@ -438,12 +447,17 @@ foreach inst $new_cells {
     }
   }
 }
-puts $report [format "largest legalization move of a new cell: %.1f um" [ord::dbu_to_microns $displacement]]
+puts $report [format "largest move of a new cell from its start point: %.1f um" [ord::dbu_to_microns $displacement]]
 check_placement -verbose
 
-# Touched nets routed again
+# Routing
+# Every signal wire is routed again, from a new global route with release
+# 1.0's layer adjustments, and the placement and power grid stay. Routing
+# only the touched nets left 7,122 violations after six iterations, most of
+# them Metal2 shorts, from an incremental global route that had been given
+# none of those adjustments.
 set rerouted 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -451,9 +465,19 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-global_route -end_incremental
-puts $report "nets touched: [dict size $touched], wires removed: $rerouted"
-puts "alarm ECO: [llength $new_cells] new cells, [dict size $touched] nets to route"
+puts $report "nets touched: [dict size $touched], wires removed: $rerouted (every signal net)"
+
+# Release 1.0's routing resources (its global route stage): Metal2 and
+# Metal3 kept free for pin access, the channels crossed on Metal4 and above
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.05
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $stage.congestion.rpt -verbose
+puts "alarm ECO: [llength $new_cells] new cells, [dict size $touched] nets touched, $rerouted nets routed again"
+write_db $stage.groute.odb
 
 set route_options [list -output_drc $stage.drc.rpt -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)]} {
