@@ -323,7 +323,8 @@ MSE alarm and the interface's section MSE alarm.
        a window just above the threshold and one at it; a write of bits
        above 15, which read back 0. No sum can pass the threshold at
        L = 65,535, so those cases check that the bit stays clear.
-     - open
+     - bench passes on the patched RTL (22 of 22 items); the ECO top is
+       not signed off (R19)
    * - E2
      - The interface's rule for a write and a read in the same cycle
        (write first, the read returns the written value) is wrong for a
@@ -336,7 +337,8 @@ MSE alarm and the interface's section MSE alarm.
        interface.
      - bench: a write and a read of MSE_ALARM in the same cycle, with and
        without a publish on the write's edge.
-     - fixed in the plan; test pending
+     - bench passes on the patched RTL; the ECO top is not signed off
+       (R19)
    * - E3
      - New arms in the read multiplexer change the next state of every
        read-data bit, so copying the changed cones would replace the whole
@@ -361,4 +363,5 @@ MSE alarm and the interface's section MSE alarm.
        its reason.
      - the ECO's frozen placement item: no start cell moved, and removals
        only in those two classes.
-     - open
+     - open: R19 removed only the filler and swept no gate, but the ECO top
+       has no final database to judge yet

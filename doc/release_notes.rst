@@ -12,13 +12,13 @@ polling the sixteen MSE registers. It is made as a functional ECO on
 release 1.0's final top, and the partitions, their views and their
 sign-off stay those of release 1.0.
 
-It is not built yet. The RTL patch, the synthesis of the patched copy, the
-cone extraction and the ECO stage exist, and run R18 placed the 1,527 new
-cells on 1.0's top with every start cell locked. Its detailed route of the
-ECO's 2,156 nets had 7,122 violations left after six iterations and was
-stopped, so the repairs, the final views, sign-off, the own checks and the
-hand-off views of 1.1 have not run. The alarm's bench cases are not
-written yet.
+It is not built yet. The RTL and bench patches exist, and on the patched
+copy the bench, coverage and mutants pass at the release's bars. Run R19
+routed the ECO on 1.0's top without a violation, with every signal net
+routed again and 518 antenna diodes, but the spread of the new cells left
+the func setup at -8.117 ns and the func repair stopped on a resizer
+error. The repairs, the final views, sign-off, the own checks and the
+hand-off views of 1.1 have not run.
 
 Known limitations found while planning it:
 

@@ -74,7 +74,7 @@ ALARM_BACK_LOAD := $(TOP_BACK_LOAD) flow/scripts/route_antennas.tcl
 
 # The ECO proper, on 1.0's final top
 $(ALARM)/7_1_alarm.hash: $(ALARM_START) $(ALARM)/eco_cells.tcl FORCE
-	@$(STAGE_HASH) $@ $(ALARM_START) $(ALARM)/eco_cells.tcl flow/alarm/alarm_eco.tcl $(ALARM_BACK_LOAD) \
+	@$(STAGE_HASH) $@ $(ALARM_START) $(ALARM)/eco_cells.tcl flow/alarm/alarm_eco.tcl flow/alarm/start_cells.tcl $(ALARM_BACK_LOAD) \
 	  THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(ALARM)/7_1_alarm.odb: $(ALARM)/7_1_alarm.hash
 	$(call run_stage,env ECO_START=$(ALARM_START) ECO_EDITS=$(ALARM)/eco_cells.tcl ECO_STAGE=7_1_alarm \
@@ -83,7 +83,7 @@ $(ALARM)/start_cells.txt: $(ALARM)/7_1_alarm.odb ;
 
 # Repair in each mode: its mode, source stage and the extraction it starts
 # from, then the checks of the listed modes on its result
-ALARM_REPAIR_INPUTS := flow/alarm/repair.tcl flow/top/mode_eco_check.tcl flow/scripts/extract.tcl \
+ALARM_REPAIR_INPUTS := flow/alarm/repair.tcl flow/alarm/start_cells.tcl flow/top/mode_eco_check.tcl flow/scripts/extract.tcl \
   flow/scripts/extract_stage.tcl $(ALARM_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules
 define alarm_repair
 $(call run_stage,env ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_STAGE=$(4) ECO_START_CELLS=$(ALARM)/start_cells.txt \

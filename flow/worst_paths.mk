@@ -8,10 +8,12 @@ WORST_PATHS_JOBS ?= 2
 WORST_PATHS_RUNS_1.0 := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top-func yotei_top-shift)
 WORST_PATHS_RUNS_1.1 := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top_1_1-func yotei_top_1_1-shift)
 
+# The tables committed with the run records are copies of these.
 .PHONY: worst-paths-1.0 worst-paths-1.1
 worst-paths-1.0 worst-paths-1.1: worst-paths-%:
 	python3 flow/scripts/worst_paths.py --jobs $(WORST_PATHS_JOBS) --title "Release $* worst paths at sign-off" \
 	  --out $(WORST_PATHS)/release_$(subst .,_,$*).rst $(WORST_PATHS_RUNS_$*)
+	cp $(WORST_PATHS)/release_$(subst .,_,$*).rst runs/worst_paths_$(subst .,_,$*).rst
 
 # Self-tests on spoiled copies of the partition's functional run
 # The moved arrival needs the OpenSTA sessions, so it times func alone.

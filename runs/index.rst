@@ -202,6 +202,16 @@ figures are estimates.
      - n/a
      - not checked
      - 1,527 cells added
+   * - :doc:`r19_alarm_eco_route`
+     - yotei_top (release 1.1 ECO)
+     - detailed routing of every net, clean; func repair stopped (RSZ-3006)
+     - 3ce1587
+     - -8.117 (stage extraction, slow)
+     - not read
+     - 0.010
+     - 0
+     - 0 router markers
+     - 1,609 cells and 518 diodes added
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -228,3 +238,5 @@ counts leave out buffers and tie cells (``make sizing``,
    r16_clean_rebuild
    r17_release
    r18_alarm_eco_first_pass
+   r19_alarm_eco_route
+   worst_paths_1_0

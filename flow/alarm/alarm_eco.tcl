@@ -7,6 +7,7 @@
 # existing leaves.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
+source flow/alarm/start_cells.tcl
 load_back_end_stage $::env(ECO_START) 1
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -222,8 +223,10 @@ foreach inst $new_cells {
 # points, with every start cell locked, before the clock, reset and scan
 # pins are joined to their nearest tree nets. At release 1.0's density of
 # 0.65 the rows near the monitors, already at about that, pushed them far
-# away and the routed length rose by a third, so they get 0.8.
-global_placement -skip_initial_place -density 0.8 -pad_left 1 -pad_right 1
+# away and the routed length rose by a third, so they get 0.8. The placer
+# ends at an overflow of 0.3, which the legalizer clears: its last steps
+# to 0.1 threw cells up to 1,400 um (run R19).
+global_placement -skip_initial_place -density 0.8 -pad_left 1 -pad_right 1 -overflow 0.3
 
 # Tree nets: the root and every net behind a chain of buffers from it
 proc tree_nets {root} {
@@ -343,7 +346,11 @@ proc attach_to_tree {iterm root} {
   set point [inst_center [$iterm getInst]]
   lassign [nearest_with_room [tree_nets $root] $point $max_fanout] net net_distance
   if {$net eq "NULL" || $net_distance > $near} {
-    lassign [nearest_with_room [tree_nets $root] $point 1000000] source
+    set sources [lmap tree_net [tree_nets $root] {
+      if {[string match eco_tree_buffer_* [$tree_net getName]]} continue
+      set tree_net
+    }]
+    lassign [nearest_with_room $sources $point 1000000] source
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_tree_buffer_$new_buffers]
     set net [odb::dbNet_create $block eco_tree_buffer_${new_buffers}_net]
     [$buffer findITerm A] connect $source
@@ -421,6 +428,62 @@ foreach end $chain_ends {
 puts $report "scan: [join $appended {, }]"
 puts $report "new cells in all: [llength $new_cells]"
 
+# New loads of release 1.0's nets
+# Such a net is held during repair, so new loads far from its driver would
+# slow it, 1.0's own loads too: a publish gate's enable missed setup by
+# 2.86 ns for its new publish flag (run R19 trials). Far new loads get a
+# buffer of their own beside the driver.
+set split_distance [ord::microns_to_dbu 50.0]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![dict exists $start_cells [$driver getName]]} continue
+  set new_loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $start_cells [$inst getName]] || ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+    lappend new_loads $iterm
+    if {[distance [inst_center $inst] [inst_center $driver]] > $split_distance} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$splits]
+  set branch [odb::dbNet_create $block eco_split_${splits}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation {*}[inst_center $driver]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr splits
+}
+puts $report "far new loads of 1.0's nets split behind a buffer: $splits nets"
+
+# Repair before routing
+# Slew, fanout and setup are repaired on the placed estimate, with the start
+# cells held, so that routing starts from buffered nets. Left to the func
+# repair after routing, the spread cells' long nets read -8.1 ns (run R19).
+detailed_placement
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+puts $report [format "placed setup before repair: %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set held_nets [hold_start_cells $start_cells all]
+puts $report "nets held with the start cells: [llength $held_nets]"
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning
+puts $report [format "placed setup after repair: %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+unset_case_analysis [get_ports {scan_mode scan_en}]
+release_start_cells $start_cells $held_nets
+
 # Legalize the new cells alone, then the start cells go back to their status
 detailed_placement
 set moved 0
@@ -476,6 +539,11 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $stage.congestion.rpt -verbose
+
+# Antennas on the global route, as release 1.0's global route stage mends
+# them, mostly by layer changes: left to the repair after detailed routing,
+# R19 took 518 diodes
+repair_antennas sg13g2_antennanp -iterations 5
 puts "alarm ECO: [llength $new_cells] new cells, [dict size $touched] nets touched, $rerouted nets routed again"
 write_db $stage.groute.odb
 

@@ -4,9 +4,11 @@
 # one mode's constraints, repairs against the previous stage's extraction,
 # made in a session of its own, and routes only the nets it changed. Here
 # the cells of release 1.0 are neither moved nor sized: they are locked and
-# don't-touch, so repair works on the new cells and the buffers it adds.
+# held (flow/alarm/start_cells.tcl), so repair works on the new cells and
+# the buffers it adds.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
+source flow/alarm/start_cells.tcl
 set mode $::env(ECO_MODE)
 set sdc [dict get [dict create func "" shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
 set source_stage $::env(STAGE_DIR)/$::env(ECO_SOURCE)
@@ -60,9 +62,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_names $name] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
     dict set locked $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-    $inst setDoNotTouch 1
   }
 }
+set held_nets [hold_start_cells $start_names loads]
 
 remove_fillers
 global_route -start_incremental
@@ -71,7 +73,7 @@ if {$mode eq "func"} {
 }
 if {$setup < 0.0} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning
   unset_case_analysis [get_ports {scan_mode scan_en}]
 }
 if {$hold < $hold_margin} {
@@ -81,8 +83,8 @@ detailed_placement
 dict for {name status} $locked {
   set inst [$block findInst $name]
   $inst setPlacementStatus $status
-  $inst setDoNotTouch 0
 }
+release_start_cells $start_names $held_nets
 
 # Nets of new, moved and resized cells
 set touched {}

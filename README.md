@@ -32,19 +32,27 @@ contains and its known limitations.
 Release 1.1 adds the MSE alarm (MSE_LIMIT, MSE_ALARM and STATUS.ALARM)
 as a functional ECO on release 1.0's final top, while the partitions stay
 those of 1.0. It is not built and not signed off. The RTL patch
-(`eco/rtl.patch`), its synthesis, the cone extraction and the ECO stage
-exist (`make alarm-eco`, flow in `flow/alarm.mk`, sign-off configuration
-`signoff/yotei_top_1_1.toml`). Run R18 (commit ae5b55e) placed the 1,527
-new cells with every start cell locked, but its detailed route of the
-2,156 touched nets had 7,122 violations after six iterations and was
-stopped. The repairs, final views, sign-off, own checks and hand-off of
-1.1 have not run, and the bench cases of the alarm are not written yet.
-Until the ECO routes, `make signoff` stops at its stage, and `make
-signoff-1.0` signs off release 1.0 as before. The 1.1 runs of the bench, coverage and mutants stand in `make ci-1.1`,
-outside `make ci`: without the alarm's bench cases the 1.0 bench fails
-on the patched copy, since it expects SLVERR at 0x038.
-The plan's estimate of 400 to 700 added cells is corrected to about
-1,500 from the first synthesis of the patch (run R18).
+(`eco/rtl.patch`) and the bench patch (`eco/bench.patch`) are applied by
+make to a copy; on that copy the bench passes (22 of 22 items), with 98.5%
+line and 98.1% branch coverage and 28 of 30 mutants caught (control 20 of
+20), and these runs are part of `make ci`. The ECO stage (`make
+alarm-eco`, flow in `flow/alarm.mk`) routed clean in run R19 (commit
+3ce1587): every net routed again from a new global route with no overflow,
+the detailed router from 9,368 violations to none, and 518 antenna diodes.
+But the new cells were spread far from their fan-in, the stage's
+extraction reads -8.117 ns of setup in func, and the func repair stopped
+on a resizer error (RSZ-3006). The repairs after func, the final views,
+GDS, sign-off, own checks, hand-off views and layout picture of 1.1 have
+not run. The stage script after R19 stops the spreading earlier, puts far new
+loads of 1.0's nets behind buffers of their own, repairs before routing
+with release 1.0's cells and nets held, and mends antennas on the global
+route; in a trial to global route it read -0.499 ns of setup, and its
+routed run has not ended. Until the
+ECO closes, `make signoff` stops at the func repair, and `make
+signoff-1.0` signs off release 1.0 as before. The plan's estimate of 400
+to 700 added cells is corrected to about 1,500 from the first synthesis of
+the patch (run R18); with R19's 518 diodes the goal of 1,900 would be
+exceeded, which is still to be settled.
 
 ## Targets and results
 
@@ -120,13 +128,16 @@ checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
-Also open: release 1.1 (see above), whose own items are all still to run.
+Also open: release 1.1 (see above): its repairs, sign-off, own checks and
+hand-off.
 Since release 1.0, the flat-timing check names the clock tree's dummy
 loads in one note line instead of 935 warnings a run, and its unclocked
 self-test, which had failed since the head flops were added (commit
 eb90e4c), accepts them and passes again. The worst setup and hold path of
-each level and mode at sign-off (start, end, clock arrivals, largest cell
-and wire delays) is not yet recorded.
+each level and mode at release 1.0's sign-off (start, end, clock arrivals,
+largest cell and wire delays, and what limits each) is in
+`runs/worst_paths_1_0.rst` (`make worst-paths-1.0`, from R17's sign-off
+folders); 1.1's table waits for its sign-off.
 
 ## Tools
 
@@ -146,7 +157,9 @@ its verdict SIGNOFF PASS signs the design off.
     make signoff-1.0     # the same for release 1.0's top
     make release         # make signoff with the release bars, under which an open item fails
     make release-1.0     # make signoff-1.0 with the release bars
-    make ci-1.1          # bench, coverage and mutants on the patched copy of release 1.1
+    make ci-1.1          # bench, coverage and mutants on the patched copy of release 1.1 (part of make ci)
+    make pictures-1.1    # layout picture of 1.1's top with the ECO's cells marked, from its GDS
+    make worst-paths-1.0 # worst setup and hold path of each level and mode at 1.0's sign-off
     make handoff         # hand-off views of release 1.1 (make handoff-1.0 for 1.0), with a manifest
     make handoff-sdc-check  # hand-off SDCs against the project's constraints
     make netlist-tests   # MBIST, capture, shift and reset on the final netlists
