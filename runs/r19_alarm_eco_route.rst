@@ -158,27 +158,29 @@ script that also hangs new tree buffers only on nets of 1.0's trees.
      - 3,052,152
      - -2.862 (-1.979 at placement)
      - not read
-   * - the same, with far new loads of 1.0's nets (over 50 um from the
-       driver) behind a buffer of their own beside it (575 nets)
+   * - the same with pin swaps allowed, and far new loads of 1.0's nets
+       (over 50 um from the driver) behind a buffer of their own beside it
+       (575 nets)
      - not read
      - -0.499 (-0.107 at placement)
      - -6.10
 
 The first repair trial stopped early on RSZ-3006, at
 ``g_mse[3].u_mse.g_track[3].u_publish_gate.enable`` and at
-``g_mse[0].u_mse.window[2]``, so its figure is that of a partial repair. Holding only the nets that 1.0's cells
-load beside new cells was not enough: the placed estimate made the slew
-repair rebuild a net of 1.0 alone (``u_delay_line.g_macro[0].u_sram.read_data[52]``,
-RSZ-3006), and setup repair stopped when a pin swap connected a new cell
+``g_mse[0].u_mse.window[2]``, so its figure is that of a partial
+repair. Holding only the nets that 1.0's cells load beside new cells was
+not enough: the placed estimate made the slew repair rebuild a net of 1.0
+alone (``u_delay_line.g_macro[0].u_sram.read_data[52]``, RSZ-3006), and setup repair stopped when a pin swap connected a new cell
 to a held net (ODB-0373). With every net of 1.0 held and those moves off,
 both repairs ran to their end, and the worst path left is 1.0's own, into
 the publish gate of ``g_mse[2].u_mse.g_track[1]``, whose enable net now
 also reaches a publish flag spread far away (-2.86 ns). Splitting such
 loads off behind a buffer took the worst slack at global route to
 -0.499 ns, on a new path into ``u_register_file.mse_alarm[10]``, which the
-func repair after routing may size. It adds 575 buffers, and the stage then
-adds 1,579 cells before repair and antennas (24 clock leaf buffers and
-59 tree buffers, against 37 and 76 in R19).
+func repair after routing may size. The split adds 575 buffers to the
+1,579 cells that the stage adds before it (with 24 clock leaf buffers and
+59 tree buffers, against 37 and 76 in R19), and the repair before routing
+adds more.
 
 The placer's timing mode crashed (signal 11 in the resizer's rebuffering,
 called from its first timing-driven iteration) and would have sized start
@@ -192,7 +194,8 @@ The stage script after this record carries every fix the trials justify:
 the spread stops at an overflow of 0.3, new tree buffers hang only on nets
 of 1.0's trees, far new loads of 1.0's nets get a buffer of their own
 beside the driver, slew and setup are repaired before routing with every
-net of 1.0 held (``flow/alarm/start_cells.tcl``), and antennas are mended
+net of 1.0 held (``flow/alarm/start_cells.tcl``) and without cloning, as
+in the last trial, and antennas are mended
 on the global route as in 1.0's own route stage. The repair stages hold
 the nets that 1.0's cells load beside new cells, and repair setup without
 cloning and pin swaps. The cells added will pass the goal of 1,900 once

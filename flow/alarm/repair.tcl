@@ -73,7 +73,7 @@ if {$mode eq "func"} {
 }
 if {$setup < 0.0} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   unset_case_analysis [get_ports {scan_mode scan_en}]
 }
 if {$hold < $hold_margin} {
