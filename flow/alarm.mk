@@ -68,7 +68,7 @@ $(ALARM)/eco_cells.tcl: $(ALARM)/cones.hash
 	python3 flow/alarm/cones.py $(ALARM)/1_synth.json $(ALARM)/start.json $@ --report $(ALARM)/cones.rpt
 
 # Back end on eight threads, as release 1.0's
-ALARM_BACK_STAGES := $(foreach stage,7_1_alarm 7_2_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
+ALARM_BACK_STAGES := $(foreach stage,7_1_alarm 7_2_func 7_2b_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
 $(ALARM_BACK_STAGES): private export THREADS := 8
 ALARM_BACK_LOAD := $(TOP_BACK_LOAD) flow/scripts/route_antennas.tcl
 
@@ -102,10 +102,20 @@ $(ALARM)/7_2_func.odb: $(ALARM)/7_2_func.hash
 	@# later stage fails where it turns the func repair's setup negative
 	ln -sf 7_2_func.summary.rpt $(ALARM)/5_4_eco.summary.rpt
 	$(call alarm_repair,func,7_1_alarm,7_1_alarm,7_2_func,func)
-$(ALARM)/7_3_shift.hash: $(ALARM)/7_2_func.odb FORCE
+# A second func round, on the first round's routed extraction: the placed
+# estimate that the first round works on reads some of 1.0's drivers fast
+# that are slow once routed (R20b: _14687_ at 1.33 ns into a publish gate,
+# read under the first round's limit of 0.8 ns). Later stages' checks
+# compare functional setup with this round's.
+$(ALARM)/7_2b_func.hash: $(ALARM)/7_2_func.odb FORCE
+	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(ALARM)/7_2b_func.odb: $(ALARM)/7_2b_func.hash
+	ln -sf 7_2b_func.summary.rpt $(ALARM)/5_4_eco.summary.rpt
+	$(call alarm_repair,func,7_2_func,7_2_func_func,7_2b_func,func)
+$(ALARM)/7_3_shift.hash: $(ALARM)/7_2b_func.odb FORCE
 	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(ALARM)/7_3_shift.odb: $(ALARM)/7_3_shift.hash
-	$(call alarm_repair,shift,7_2_func,7_2_func_func,7_3_shift,shift func)
+	$(call alarm_repair,shift,7_2b_func,7_2b_func_func,7_3_shift,shift func)
 $(ALARM)/7_4_capture.hash: $(ALARM)/7_3_shift.odb FORCE
 	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(ALARM)/7_4_capture.odb: $(ALARM)/7_4_capture.hash

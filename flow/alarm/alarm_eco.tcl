@@ -283,6 +283,40 @@ proc nearest_with_room {nets point limit} {
 # the tree's last level.
 set near [ord::microns_to_dbu 60.0]
 set new_leaves 0
+# A new leaf far from its parent's driver does not hang on the parent
+# itself: in R20a six leaves hung on clknet_4_8_0_clk_top_regs, up to
+# 790 um from its driver, took it from 0.038 to 0.290 pF and made the
+# clock of every flop below it 0.32 ns later, which turned the recovery
+# check at the calibration flops negative (-0.068 ns). Such leaves share a
+# trunk buffer beside the parent's driver, so the parent gains one short
+# load and the new flops one level.
+set trunk_distance [ord::microns_to_dbu 150.0]
+set trunks {}
+set new_trunks 0
+proc clock_trunk {parent} {
+  global trunks new_trunks new_cells max_fanout
+  set block [ord::get_db_block]
+  set key [$parent getName]
+  if {[dict exists $trunks $key]} {
+    set trunk [dict get $trunks $key]
+    if {[load_count $trunk] < $max_fanout} {
+      return $trunk
+    }
+  }
+  set driver [net_driver $parent]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_trunk_$new_trunks]
+  set trunk [odb::dbNet_create $block eco_clock_trunk_${new_trunks}_net]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $trunk
+  $buffer setLocation {*}[inst_center $driver]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  touch $parent
+  touch $trunk
+  dict set trunks $key $trunk
+  incr new_trunks
+  return $trunk
+}
 set leaf_cache {}
 foreach sink $clock_sinks {
   lassign $sink iterm root
@@ -320,9 +354,12 @@ foreach sink $clock_sinks {
     if {$twin eq "NULL"} {
       error "no clock leaf buffer with room on its parent for [[$iterm getInst] getName]"
     }
+    set parent [[$twin findITerm A] getNet]
+    if {[distance [inst_center [net_driver $parent]] $point] > $trunk_distance} {
+      set parent [clock_trunk $parent]
+    }
     set buffer [odb::dbInst_create $block [$twin getMaster] eco_clock_leaf_$new_leaves]
     set leaf [odb::dbNet_create $block eco_clock_leaf_${new_leaves}_net]
-    set parent [[$twin findITerm A] getNet]
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $leaf
     $buffer setLocation {*}$point
@@ -335,7 +372,7 @@ foreach sink $clock_sinks {
   $iterm connect $leaf
   touch $leaf
 }
-puts $report "clock pins: [llength $clock_sinks], new leaf buffers: $new_leaves"
+puts $report "clock pins: [llength $clock_sinks], new leaf buffers: $new_leaves, trunk buffers: $new_trunks"
 
 # Reset and scan enable pins join the nearest net of their buffer tree with
 # room. A tree with no room near the pin gets a buffer beside it.
@@ -492,7 +529,10 @@ set held_nets [hold_start_cells $start_cells all]
 puts $report "nets held with the start cells: [llength $held_nets]"
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning
+# Pin swaps are skipped as in the repair stages: a swap reconnects a new
+# gate's input on a held net, which the database refuses (ODB-0373 on a
+# split net that carries loads of 1.0)
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 puts $report [format "placed setup after repair: %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 unset_case_analysis [get_ports {scan_mode scan_en}]
 release_start_cells $start_cells $held_nets
