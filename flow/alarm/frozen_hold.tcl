@@ -181,14 +181,14 @@ proc fit_start_masters {places start_names} {
 # 2.103 ns into a publish gate), its net gets a buffer beside it that takes
 # over every load. The resizer's own buffering stops there (RSZ-0074) and
 # the cell cannot be sized in place, so the buffer is put in directly.
-# Returns how many.
-proc buffer_slow_start_drivers {start_names delay_limit max_rounds} {
+# Paths with less slack than slack_limit count as failing. Returns how many.
+proc buffer_slow_start_drivers {start_names delay_limit max_rounds {slack_limit 0.0}} {
   set count 0
   set done {}
   for {set round 0} {$round < $max_rounds} {incr round} {
     set inserted 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max 0.0] {
+        -slack_max $slack_limit] {
       set previous_arrival ""
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]

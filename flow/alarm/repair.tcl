@@ -36,6 +36,13 @@ close $channel
 
 set hold_margin 0.03
 set setup_margin 0.02
+# Room kept for what routing adds to the repaired paths: none in the first
+# func round; ECO_ROUTING_ALLOWANCE in the second (flow/alarm.mk), since
+# there the repair's estimate of new and changed nets read 0.30 ns better
+# than their routed extraction (R20b's second round as a trial: -0.073 ns
+# repaired, -0.375 ns routed)
+set allowance [expr {[info exists ::env(ECO_ROUTING_ALLOWANCE)] ? $::env(ECO_ROUTING_ALLOWANCE) : 0.0}]
+set setup_margin [expr {$setup_margin + $allowance}]
 set report [open $stage.summary.rpt w]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts $report [format "before: worst hold in %s %.3f ns" $mode $hold]
@@ -76,7 +83,7 @@ if {$mode eq "func"} {
   repair_holding_broken_routes broken_nets repair_design -slew_margin 10 -cap_margin 10
   puts $report "slow-slew drivers of 1.0 buffered: [buffer_slew_start_drivers $start_names $held_nets]"
 }
-if {$setup < 0.0} {
+if {$setup < $allowance} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   repair_holding_broken_routes broken_nets repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   # Second pass on 1.0's nets: routed again, some of them came out longer
@@ -86,14 +93,14 @@ if {$setup < 0.0} {
   # cells stay locked, and a master that it changed would be put back.
   set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
   puts $report [format "setup after the pass on new cells: %.3f ns" $worst]
-  if {$worst < 0.0} {
+  if {$worst < $allowance} {
     set_start_cells_held $start_names $held_nets 0
     repair_holding_broken_routes broken_nets repair_timing -setup -setup_margin $setup_margin -sequence "buffer,split" \
       -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
     lassign [fit_start_masters $places $start_names] kept restored
     puts $report [format "setup after the pass on 1.0's nets: %.3f ns; cells of 1.0 sized in place: %d, put back: %d" \
       [expr {[sta::worst_slack_cmd max] * 1e9}] $kept $restored]
-    set slow [buffer_slow_start_drivers $start_names 0.8 3]
+    set slow [buffer_slow_start_drivers $start_names 0.8 3 $allowance]
     set_start_cells_held $start_names $held_nets 1
     puts $report [format "setup after buffering %d slow drivers of 1.0: %.3f ns" $slow \
       [expr {[sta::worst_slack_cmd max] * 1e9}]]
