@@ -18,6 +18,14 @@ load_back_end_stage $source_stage.odb 1 $sdc
 set block [ord::get_db_block]
 set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Nets that the repair changes are estimated from placement; the others
+# keep the extraction read over the estimate. With no estimate made, the
+# resizer had no parasitics source: it read a changed net with no wire at
+# all, and a buffer put in beside a driver left the driver the whole
+# extracted wire (a trial on R21's routed stage: eco_17304/Y's loads,
+# 0.058 pF extracted, read 0.000 pF behind a new buffer, and 0.044 pF with
+# the estimate). Routing then undid what the repair had read as met.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(STAGE_DIR)/$::env(ECO_SPEF)_$corner.spef
   if {![file exists $spef]} {
@@ -38,9 +46,10 @@ set hold_margin 0.03
 set setup_margin 0.02
 # Room kept for what routing adds to the repaired paths: none in the first
 # func round; ECO_ROUTING_ALLOWANCE in the second (flow/alarm.mk), since
-# there the repair's estimate of new and changed nets read 0.30 ns better
+# there the repair's view of new and changed nets read 0.30 ns better
 # than their routed extraction (R20b's second round as a trial: -0.073 ns
-# repaired, -0.375 ns routed)
+# repaired, -0.375 ns routed), and the placement estimate below still
+# reads under the extraction (0.044 against 0.058 pF in the trial below)
 set allowance [expr {[info exists ::env(ECO_ROUTING_ALLOWANCE)] ? $::env(ECO_ROUTING_ALLOWANCE) : 0.0}]
 set setup_margin [expr {$setup_margin + $allowance}]
 set report [open $stage.summary.rpt w]
