@@ -18,14 +18,6 @@ load_back_end_stage $source_stage.odb 1 $sdc
 set block [ord::get_db_block]
 set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Nets that the repair changes are estimated from placement; the others
-# keep the extraction read over the estimate. With no estimate made, the
-# resizer had no parasitics source: it read a changed net with no wire at
-# all, and a buffer put in beside a driver left the driver the whole
-# extracted wire (a trial on R21's routed stage: eco_17304/Y's loads,
-# 0.058 pF extracted, read 0.000 pF behind a new buffer, and 0.044 pF with
-# the estimate). Routing then undid what the repair had read as met.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(STAGE_DIR)/$::env(ECO_SPEF)_$corner.spef
   if {![file exists $spef]} {
@@ -88,6 +80,19 @@ set broken_nets {}
 
 remove_fillers
 global_route -start_incremental
+# Nets that the repair changes are estimated from placement; the others
+# keep the extraction, read again over the estimate. With no estimate made,
+# the resizer had no parasitics source: it read a changed net with no wire
+# at all, and a buffer put in beside a driver left the driver the whole
+# extracted wire (a trial on R21's routed stage: eco_17304/Y's loads,
+# 0.058 pF extracted, read 0.000 pF behind a new buffer, and 0.044 pF with
+# the estimate). Routing then undid what the repair had read as met. The
+# estimate comes after the fill is removed: made before it, the resizer
+# stops on EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/$::env(ECO_SPEF)_$corner.spef
+}
 if {$mode eq "func"} {
   repair_holding_broken_routes broken_nets repair_design -slew_margin 10 -cap_margin 10
   puts $report "slow-slew drivers of 1.0 buffered: [buffer_slew_start_drivers $start_names $held_nets]"

@@ -1,0 +1,107 @@
+==========================================
+R21: release 1.1 alarm ECO, second pass
+==========================================
+
+Run R21 rebuilt the alarm ECO from release 1.0's final top with every fix
+that R20 called for (``make alarm-gds``), on 8 threads. Its repair script
+changed once during the run, for a cause read in the run's own first func
+round, and that round was stopped in its detailed route and started again
+with the change. Every stage of R21 thus ran with the scripts of commit
+514a184: the routed stage (7_1) ran with those of 240dc71, and no input of
+that stage changed between the two.
+
+A first start of the rebuild, with commit f70bd75 to d68b4de's scripts,
+was stopped after 30 minutes, once R20a's recovery paths had been read
+(below); a second start stopped at once on ``ODB-0373`` in the routed
+stage's placed repair (a pin swap on a held split net), now skipped.
+The routed stage's log lost its first part to a second start of the same
+stage that truncated it; its summary and the repair figures below come
+from the summary report and from the log as read during the run.
+
+Recovery at the calibration flops
+=================================
+
+R20a failed recovery by 0.068 ns at four calibration flops of 1.0, from
+``u_core_reset.delayed``. Against release 1.0's final top, the launching
+flop's clock came 0.32 ns later: six of the new clock leaf buffers hung on
+``clknet_4_8_0_clk_top_regs``, a level-4 net of the register tree, up to
+790 um from its driver, and took it from 0.038 to 0.290 pF::
+
+  1.0:   2    0.038    0.051    0.176    3.774 ^ clkbuf_4_8_0_clk_top_regs/X (sg13g2_buf_8)
+  R20a:  8    0.290    0.226    0.264    3.978 ^ clkbuf_4_8_0_clk_top_regs/X (sg13g2_buf_8)
+
+The rest of the reset tree, release 1.0's ``sg13g2_buf_1`` chain, came out
+about 0.03 ns a stage slower, from nets routed again. The routed stage now
+hangs a new leaf that lies over 150 um from its parent's driver on a trunk
+buffer (``sg13g2_buf_8``) beside that driver, one trunk a parent, so the
+parent gains one short load and the new flops one level (commit 240dc71).
+R21's routed stage put in 12 trunk buffers, and its extraction reads the
+recovery check at ``calibration[30]`` at +0.214 ns.
+
+The routed stage
+================
+
+Summary (``7_1_alarm.summary.rpt``)::
+
+  cells from the cones: 1479, splice gates: 17
+  dead gates swept: 0
+  clock pins: 79, new leaf buffers: 24, trunk buffers: 12
+  scan: chain 0: 10 flops, ..., chain 7: 9 flops
+  new cells in all: 1591
+  new loads of 1.0's nets split behind a buffer (far or over the fanout limit): 579 nets
+  placed setup before repair: -4.715 ns
+  nets held with the start cells: 18415
+  placed setup after repair: -0.109 ns
+  nets touched: 2990, wires removed: 18341 (every signal net)
+
+The placed repair inserted 139 buffers for 7 slew and 51 fanout
+violations, then sized 138 new cells and inserted 70 buffers for setup
+(-3.878 to -0.109 ns; R20: -5.361 to -0.107 ns). The detailed router went
+from 10,229 violations to 0 in 10 iterations; the antenna check found 105
+nets, mended with 142 diodes and one jumper, and two more routes (1,714 to
+0, then 5 antenna nets and 5 diodes, 152 to 0) left the antenna check
+empty. The stage took 5,950 s. Its extraction reads -1.369 ns of func
+setup and +0.004 ns of hold; the recovery check is met (+0.214 ns). The
+worst paths are now new logic alone, from the publish flags to
+``u_register_file.mse_alarm``, 15 new gates on a path, such as::
+
+     2    0.051    1.059    0.782    7.788 ^ eco_16541/Y (sg13g2_a221oi_1)
+     1    0.061    0.937    0.881   12.003 ^ eco_17304/Y (sg13g2_o21ai_1)
+                   0.937    0.009   12.012 ^ u_register_file.mse_alarm[9]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                    -1.369   slack (VIOLATED)
+
+First func round, first try
+============================
+
+The first round with commit 240dc71's script buffered one driver of 1.0 over the slew
+limit (``place10651``), sized 184 new cells (-1.369 to -1.052 ns at the
+repair's own reading), sized 212 more with 1.0's nets freed (-0.825 ns),
+and then buffered slow drivers of 1.0 on failing paths: 36 buffers on 13
+drivers, one driver up to three times. The cause, found in a trial on
+the routed stage's database: the repair stages read the previous
+extraction and made no estimate, so the resizer had no parasitics source.
+A buffer put in beside a driver left the driver's side with the whole
+extracted wire (the driver read as slow as before, and its net had a new
+name, so the next round buffered it again), and the loads' side read no
+wire at all. The trial on ``eco_17304/Y``::
+
+  extracted:                       wire 0.0583 pF
+  buffer in, no estimate:          driver's side 0.0573 pF, loads' side 0.0000 pF
+  buffer in, placement estimate:   driver's side 0.0002 pF, loads' side 0.0436 pF
+
+The same cause explains R20b's second round as a trial (the first round's
+script run again, outside the flow, on R20b's routed database): -0.397 ns before, -0.073 ns at the repair's reading,
+-0.375 ns routed and extracted, the misses at new paths into
+``u_register_file.mse_alarm``. The repair stages now estimate parasitics
+from placement before they read the extraction (commit 514a184).
+
+That try's detailed route began at 12,223 violations and stood at 41
+after 13 iterations and 80 minutes; it was stopped there, and the round
+started again with the estimate.
+
+FIRST_ROUND_RESULT
+
+Second func round and later stages
+==================================
+
+SECOND_ROUND_RESULT
