@@ -15,13 +15,14 @@ sign-off stay those of release 1.0.
 It is built but not signed off. The RTL and bench patches exist, and on
 the patched copy the bench, coverage and mutants pass at the release's
 bars. Run R20 routed the ECO on 1.0's top clean and took it through the
-repair stages to GDS, with 2,543 cells added, but func setup stays at
--0.848 ns (-0.397 ns after a further func repair, not taken to GDS) on
-release 1.0's own paths, some of whose nets came out longer
-when every net was routed again, and six cells of 1.0 moved in the antenna
-repair of the routed stage. A diagnostic sign-off of that layout passed
-equivalence with the patched synthesis. Sign-off with its record, the own
-checks and the hand-off views of 1.1 have not run.
+repair stages to GDS (layout R20a), with 2,543 cells added, but func setup
+stayed at -0.848 ns, and a diagnostic sign-off of R20a, which passed
+equivalence with the patched synthesis and the register proof against the
+patched RTL, failed slack (setup, and recovery at calibration flops of
+1.0), electrical (slew and fanout at drivers of 1.0), frozen placement
+(six cells of 1.0 moved) and the goals. Run R21 rebuilds the ECO with a
+fix for each cause; its routed stage reads the recovery check met and its first func repair read setup met before routing, and the rest of its chain was still running at the time of these notes. Sign-off with its record, the own checks
+and the hand-off views of 1.1 have not run.
 
 Known limitations found while planning it:
 

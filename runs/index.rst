@@ -222,6 +222,16 @@ figures are estimates.
      - 0
      - 0 router markers
      - 2,543 cells added
+   * - :doc:`r21_alarm_eco_rerun`
+     - yotei_top (release 1.1 ECO)
+     - routed stage clean; func round routing
+     - 240dc71, ef0be9c
+     - -1.369 (routed stage extraction, slow); +0.126 (first func round, repair estimate)
+     - not read
+     - 0.004 (routed stage)
+     - 0
+     - 0 router markers (routed stage)
+     - not counted
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -250,4 +260,5 @@ counts leave out buffers and tie cells (``make sizing``,
    r18_alarm_eco_first_pass
    r19_alarm_eco_route
    r20_alarm_eco_repair
+   r21_alarm_eco_rerun
    worst_paths_1_0

@@ -4,11 +4,12 @@ R21: release 1.1 alarm ECO, second pass
 
 Run R21 rebuilt the alarm ECO from release 1.0's final top with every fix
 that R20 called for (``make alarm-gds``), on 8 threads. Its repair script
-changed once during the run, for a cause read in the run's own first func
-round, and that round was stopped in its detailed route and started again
-with the change. Every stage of R21 thus ran with the scripts of commit
-514a184: the routed stage (7_1) ran with those of 240dc71, and no input of
-that stage changed between the two.
+changed during the run, for a cause read in the run's own first func round,
+which was stopped in its detailed route and started again with the
+change. The routed stage (7_1) ran with the scripts of commit 240dc71, the
+func round (7_2) and the stages after it with those of ef0be9c; no input
+of the routed stage changed between the two, so every stage of R21 is
+rebuilt from ef0be9c.
 
 A first start of the rebuild, with commit f70bd75 to d68b4de's scripts,
 was stopped after 30 minutes, once R20a's recovery paths had been read
@@ -93,15 +94,55 @@ The same cause explains R20b's second round as a trial (the first round's
 script run again, outside the flow, on R20b's routed database): -0.397 ns before, -0.073 ns at the repair's reading,
 -0.375 ns routed and extracted, the misses at new paths into
 ``u_register_file.mse_alarm``. The repair stages now estimate parasitics
-from placement before they read the extraction (commit 514a184).
+from placement and read the extraction over the estimate (commits
+514a184 and ef0be9c).
 
 That try's detailed route began at 12,223 violations and stood at 41
 after 13 iterations and 80 minutes; it was stopped there, and the round
-started again with the estimate.
+started again with the estimate (commit 514a184). That start stopped at
+once on ``EST-0104`` (inconsistent parasitics state) in the slew repair:
+the estimate had been made before the fill was removed. A trial on the
+routed stage's database found the order that works, with the same slack
+read before the repair and the changed nets estimated: the fill removed
+and the incremental global route begun, then the estimate, then the
+extraction read again over it (commit ef0be9c).
 
-FIRST_ROUND_RESULT
+First func round
+================
+
+With the estimate, the first round (commit ef0be9c) buffered one driver of
+1.0 over the slew limit (``place10651``), and the pass on new cells sized
+146 cells and put in 63 buffers, -1.369 to -0.979 ns at its own reading,
+the worst then at a path of 1.0 into a delay-line SRAM's ``A_MEN``. The
+pass that may buffer 1.0's nets, which stopped on ``RSZ-0074`` in R20 with
+no estimate, now put in 52 buffers and sized 54 more cells, and read
++0.126 ns (from -0.979 ns), so no slow driver of 1.0 was left to buffer;
+one hold buffer followed::
+
+       0* |  ... |   -1.369 | ... |    487 | u_register_file.mse_alarm\[9\]$_DFF_PN0_/D
+     688* |  ... |   -0.979 | ... |    487 | u_delay_line.g_macro\[0\].u_sram.u_macro/A_MEN
+    final |  ... |    0.126 | ... |      5 | u_mbist_control.u_engine.captured\[109\]$_DFF_P_/D
+
+The round's incremental global route took 35 minutes on one thread, and
+its detailed route had begun at the time of this record (11:48 UTC). Its
+extracted figure is not part of this record.
 
 Second func round and later stages
 ==================================
 
-SECOND_ROUND_RESULT
+The second func round (7_2b, repairing to +0.3 ns), the shift and
+capture stages, the final stage, the sign-off in both power cases and the
+own checks had not run at the time of this record.
+
+What is left
+============
+
+- The first round's routed figure, then the rest of the chain and the
+  sign-off of R21's layout in both power cases with ``--record``.
+- Known weakness, not yet mended: ``buffer_slow_start_drivers`` marks a
+  driver as done by its net's name, which a buffer put in changes. With
+  the estimate the driver no longer reads slow after its buffer, so the
+  repeat of R21's first try is not expected, but the check itself is not
+  fixed.
+- A rebuild of the chain from ef0be9c: R21's routed stage ran with
+  240dc71, whose inputs are those of ef0be9c.

@@ -38,37 +38,36 @@ coverage and 28 of 30 mutants caught (control 20 of 20), and these runs are
 part of `make ci`.
 
 Run R20 (`runs/r20_alarm_eco_repair.rst`) built the ECO top to GDS
-(`make alarm-gds`, flow in `flow/alarm.mk`): the routed stage of commit
-94e0bb9 added the new cells, routed every net clean (no overflow, no
-router marker, no antenna left) and read -1.004 ns of func setup at its
-extraction, against R19's -8.117 ns. The repair stages of commit 5e39763
-took that to -0.848 ns (hold +0.042 ns), with 2,543 cells added; that
-layout, R20a, is drawn in `runs/img/top_1_1_final.png` and
-`runs/img/top_1_1_eco_cells.png`. What is left is release 1.0's own
-paths: routing every net again made 181 of 1.0's nets over 100 um longer,
-and 1.0's cells may not be moved.
+(`make alarm-gds`, flow in `flow/alarm.mk`) for the first time: layout
+R20a, with func setup at -0.848 ns and hold at +0.042 ns, is drawn in
+`runs/img/top_1_1_final.png` and `runs/img/top_1_1_eco_cells.png`. Its
+sign-off, run as a diagnosis (not recorded), passed 27 checks, among them
+DRC, LVS, routing, IR, power, equivalence with the patched synthesis and
+the register proof against the patched RTL, and failed slack (setup, and
+recovery at four calibration flops of 1.0), electrical (slew and fanout
+at drivers of 1.0), frozen placement (six cells of 1.0 moved by the
+routed stage's antenna repair) and the goals.
 
-Sign-off of R20a, run as a diagnosis (not recorded), passed 27 checks,
-among them DRC, LVS, routing, IR, power, equivalence with the patched
-synthesis and the register proof against the patched RTL, and failed
-four: slack (func setup -0.848 ns, recovery -0.068 ns at four calibration
-flops of 1.0), electrical (13 pins over the slew limit and 9 over the
-fanout limit, at drivers of 1.0), frozen placement (six cells of 1.0 moved
-by a row or a few sites, in the routed stage's antenna repair on its
-global route, which legalizes after the stage has unlocked 1.0's cells)
-and the goals (2,391 cells added, 6 moved), besides the record check,
-for want of a recorded row. The stage script after R20a buffers slow drivers of 1.0 on failing paths
-itself (commit 3dda1ee); run on the same routed database (R20b) it took
-func setup to
--0.397 ns after routing. Later commits keep 1.0's cells locked through the
-antenna repairs, buffer drivers of 1.0 over the slew limit and split new
-loads off nets that would pass the fanout limit; they are not run yet, and
-a rerun of `make alarm-gds` with them was started at the end of R20 (its
-result, if any, is not part of this commit's figures). Until the ECO closes,
-`make signoff` stops at the 1.1 top's sign-off, and `make signoff-1.0`
-signs off release 1.0 as before. The plan's estimate of 400 to 700 added
-cells was corrected to 1,496 from the first synthesis of the patch (R18)
-and is corrected again to R20's measured 2,543 with its breakdown
+Run R21 (`runs/r21_alarm_eco_rerun.rst`) rebuilds the ECO with the fixes
+for each of those (commits 240dc71 and ef0be9c): new clock leaves far from
+their parent hang on a trunk buffer beside the parent's driver (R20a's
+leaves had made the register tree's clock 0.32 ns later, the cause of the
+recovery miss; R21's routed stage reads recovery at +0.214 ns), 1.0's
+cells stay locked through the antenna repairs, drivers of 1.0 over the
+slew limit and slow ones get a buffer of their own, new loads are split
+off nets that would pass the fanout limit, and the repair stages estimate
+the nets they change instead of reading them with no wire (the cause of
+routing undoing their repairs). At the time of this README
+(commit of the R21 record), R21's routed stage had routed clean (0 router
+markers, no antenna left) with -1.369 ns of func setup at its extraction,
+now on new logic alone, and its first func round read +0.126 ns before
+routing; that round was in its detailed route, and the rest of the chain
+and the sign-off had not run.
+
+Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
+`make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
+400 to 700 added cells was corrected to 1,496 from the first synthesis of
+the patch (R18) and again to R20's measured 2,543 with its breakdown
 (2,391 in sign-off's count, which leaves antenna diodes out;
 `signoff/yotei_top_1_1.toml`), with a goal of 2,700.
 
@@ -146,9 +145,10 @@ checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
-Also open: release 1.1 (see above): the func setup of its top (-0.848 ns
-in R20a, -0.397 ns after the func repair of R20b), recovery, slew and fanout at drivers of 1.0, the frozen placement of six cells of 1.0, its sign-off in both
-power cases, own checks and hand-off.
+Also open: release 1.1 (see above): its top's timing closure (R21 in
+progress; R20a's sign-off failed slack, electrical, frozen placement and
+goals), its sign-off in both power cases, own checks, hand-off views and
+worst-path table.
 Since release 1.0, the flat-timing check names the clock tree's dummy
 loads in one note line instead of 935 warnings a run, and its unclocked
 self-test, which had failed since the head flops were added (commit
