@@ -105,8 +105,10 @@ $(ALARM)/7_2_func.odb: $(ALARM)/7_2_func.hash
 # A second func round, on the first round's routed extraction: the placed
 # estimate that the first round works on reads some of 1.0's drivers fast
 # that are slow once routed (R20b: _14687_ at 1.33 ns into a publish gate,
-# read under the first round's limit of 0.8 ns). It repairs to 0.3 ns over
-# zero, the 0.30 ns by which routing undid R20b's second round as a trial.
+# read under the first round's limit of 0.8 ns). Where the first round's
+# routed extraction misses, it repairs to 0.3 ns over zero, the 0.30 ns by
+# which routing undid R20b's second round as a trial; where it meets, the
+# round repairs no setup (flow/alarm/repair.tcl).
 # Later stages' checks compare functional setup with this round's.
 ALARM_ROUTING_ALLOWANCE := 0.3
 $(ALARM)/7_2b_func.odb: export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)

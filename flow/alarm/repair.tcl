@@ -97,7 +97,11 @@ if {$mode eq "func"} {
   repair_holding_broken_routes broken_nets repair_design -slew_margin 10 -cap_margin 10
   puts $report "slow-slew drivers of 1.0 buffered: [buffer_slew_start_drivers $start_names $held_nets]"
 }
-if {$setup < $allowance} {
+# A round repairs setup where it misses; the second func round then repairs
+# to its allowance. Routed and extracted setup that is met is left: each
+# routed round costs its detailed route (R21's first try of the func
+# round: 13 iterations, 80 minutes on 8 threads, and 41 violations left).
+if {$setup < 0.0} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   repair_holding_broken_routes broken_nets repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   # Second pass on 1.0's nets: routed again, some of them came out longer
@@ -165,8 +169,22 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-global_route -end_incremental
-puts $report "nets of new or moved cells: [dict size $touched], wires removed: $rerouted"
+# The incremental global route may leave overflow where the new cells sit:
+# without -allow_congestion it ripped up the wires of every net crossing an
+# overflowed region too, on one thread. On R21's routed
+# stage (a trial of the func round on 4 threads) that took 1,111 s and left
+# 1,150 nets for the detailed router, against 113 s and 656 nets with it
+# (624 nets touched, 30 nets without wires before). The detailed router
+# mends what overflow is left, and its check stays that of the stage.
+global_route -end_incremental -allow_congestion
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $report "nets of new or moved cells: [dict size $touched], wires removed: $rerouted, nets without wires: $unrouted"
 
 set route_options [list -output_drc $stage.drc.rpt -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)]} {
