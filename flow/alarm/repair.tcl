@@ -132,6 +132,22 @@ if {$hold < $hold_margin} {
   puts $report [format "hold margin %.3f ns" $margin]
   repair_holding_broken_routes broken_nets repair_timing -hold -hold_margin $margin -allow_setup_violations
 }
+# Every other cell that the repair left as it was is locked too, the
+# earlier stages' new cells among them, so that legalization moves only
+# the cells this stage added or sized. Left free, R21's first func round
+# moved 208 cells and left 656 nets for the detailed router; locked, a
+# trial of the same round moved 53 and left 327 (2,472 cells locked).
+# They stay locked through the antenna repairs, as 1.0's cells do.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+  if {[dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    dict set unchanged $name 1
+  }
+}
+puts $report "cells left as they were and locked with 1.0's: [dict size $unchanged]"
 detailed_placement
 release_start_cells $start_names [concat $held_nets $broken_nets]
 
@@ -177,6 +193,11 @@ dict for {name net} $touched {
 # (624 nets touched, 30 nets without wires before). The detailed router
 # mends what overflow is left, and its check stays that of the stage.
 global_route -end_incremental -allow_congestion
+# The setting stays with the router, and the antenna repairs' own
+# incremental routes would then save guides marked congested, on which the
+# detailed router stops (DRT-0352, met in R21's first func round after its
+# main route had ended at 0 violations). They run as before, without it.
+grt::set_allow_congestion 0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -199,6 +220,13 @@ dict for {name status} $locked {
     error "cell $name of release 1.0 moved in routing and antenna repair"
   }
   $inst setPlacementStatus $status
+}
+dict for {name -} $unchanged {
+  set inst [$block findInst $name]
+  if {[lindex [dict get $places $name] 0] ne [$inst getLocation]} {
+    error "cell $name, locked as left by the repair, moved in routing and antenna repair"
+  }
+  $inst setPlacementStatus PLACED
 }
 write_db $stage.odb
 close $report
