@@ -137,16 +137,41 @@ if {$hold < $hold_margin} {
 # the cells this stage added or sized. Left free, R21's first func round
 # moved 208 cells and left 656 nets for the detailed router; locked, a
 # trial of the same round moved 53 and left 327 (2,472 cells locked).
-# They stay locked through the antenna repairs, as 1.0's cells do.
+# They stay locked through the antenna repairs, as 1.0's cells do. A cell
+# that a new or sized cell overlaps stays free to move aside (a cell of 1.0
+# sized in place overlapped a new clock leaf buffer of the routed stage,
+# and the legalizer could move neither).
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set unchanged {}
+set overlapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-  if {[dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    dict set unchanged $name 1
+  if {[dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set free 0
+  foreach changed $changed_boxes {
+    lassign $changed cx0 cy0 cx1 cy1
+    if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} {
+      set free 1
+      break
+    }
   }
+  if {$free} {
+    incr overlapped
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  dict set unchanged $name 1
 }
+puts $report "cells overlapped by new or sized cells, left free: $overlapped"
 puts $report "cells left as they were and locked with 1.0's: [dict size $unchanged]"
 detailed_placement
 release_start_cells $start_names [concat $held_nets $broken_nets]
