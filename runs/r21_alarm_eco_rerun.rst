@@ -124,8 +124,51 @@ one hold buffer followed::
     final |  ... |    0.126 | ... |      5 | u_mbist_control.u_engine.captured\[109\]$_DFF_P_/D
 
 The round's incremental global route took 35 minutes on one thread, and
-its detailed route had begun at the time of this record (11:48 UTC). Its
-extracted figure is not part of this record.
+its detailed route began at 13,788 violations and stood at 4,756 after two
+iterations of about 12 minutes each when the end of the working session
+stopped it. Before the round was routed again, trials read why a repair
+of about 250 cells left that many violations.
+
+Why the func round's route was slow
+===================================
+
+Trials of the round on the routed stage's database, on 4 threads, each
+stopped after the incremental global route, read three causes:
+
+- The incremental global route ripped up more than the repair touched.
+  Without ``-allow_congestion`` it also took up the nets that crossed its
+  overflowed regions, on one thread: 1,111 s, and 1,150 nets left without
+  wires for the detailed router, where the repair had touched 624 and 30
+  had none before. With it: 113 s and 656 nets. Release 1.0's layer
+  adjustments set before the incremental route changed nothing (the same
+  378 nets routed again, 223,567 um).
+- Legalization moved the routed stage's new cells, which were only
+  placed, not locked: 208 cells moved. With every cell that the repair
+  left as it was locked, 53 cells moved and 327 nets were left for the
+  router (2,472 cells locked), in 25 s of global route.
+- The detailed router runs its first three iterations in its incremental
+  mode, routing only nets without wires, on the whole die: a first
+  iteration took 15 minutes on 8 threads however few nets it had.
+
+The stage now routes with ``-allow_congestion`` and locks the cells it
+left as they were (commits dff2874 and 72a1094). Two more stops followed,
+each mended in the script and the round started again:
+
+- With the first fix alone (commit dff2874), the main route went from
+  8,455 violations to 0 in 14 iterations and 41 minutes, the antenna check
+  found 24 nets, and the route after the diodes stopped on ``DRT-0352``
+  (input route guides are congested): the congestion setting stays with
+  the router, and the antenna repair's own incremental route saved its
+  guides marked congested. The setting is now cleared after the stage's
+  own route (commit 72a1094).
+- With the locks (commit 72a1094), the placement check after
+  legalization found a cell of 1.0 sized in place (``wire12036``,
+  ``sg13g2_buf_8``) over a new clock leaf buffer of the routed stage,
+  both locked. A cell that a new or sized cell overlaps is now left free
+  to move aside (commit 01b99dd).
+
+First func round, routed
+========================
 
 Second func round and later stages
 ==================================

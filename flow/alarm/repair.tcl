@@ -10,6 +10,37 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
 source flow/alarm/start_cells.tcl
 source flow/alarm/frozen_hold.tcl
+
+# The antenna repairs after the detailed route (route_antennas.tcl) route
+# their diodes by an incremental global route. Where the stage's own
+# incremental route left overflow (it allows congestion, below), that route
+# saved its guides marked congested, and the detailed router stopped on
+# them (DRT-0352: twice in R21's first func round, after its main route had
+# ended at 0 violations). So the repairs allow congestion too, as the
+# stage's route does, and any guide still marked is saved again unmarked;
+# the detailed router mends what overflow is left, and its check stands.
+rename repair_antennas repair_antennas_stock
+proc repair_antennas {args} {
+  set result [repair_antennas_stock {*}$args -allow_congestion]
+  set marked 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend guides $guide
+      }
+    }
+    foreach guide $guides {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr marked
+    }
+  }
+  puts "antenna repair: guides marked congested, saved again unmarked: $marked"
+  return $result
+}
 set mode $::env(ECO_MODE)
 set sdc [dict get [dict create func "" shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
 set source_stage $::env(STAGE_DIR)/$::env(ECO_SOURCE)
@@ -218,11 +249,6 @@ dict for {name net} $touched {
 # (624 nets touched, 30 nets without wires before). The detailed router
 # mends what overflow is left, and its check stays that of the stage.
 global_route -end_incremental -allow_congestion
-# The setting stays with the router, and the antenna repairs' own
-# incremental routes would then save guides marked congested, on which the
-# detailed router stops (DRT-0352, met in R21's first func round after its
-# main route had ended at 0 violations). They run as before, without it.
-grt::set_allow_congestion 0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
