@@ -21,7 +21,11 @@ equivalence with the patched synthesis and the register proof against the
 patched RTL, failed slack (setup, and recovery at calibration flops of
 1.0), electrical (slew and fanout at drivers of 1.0), frozen placement
 (six cells of 1.0 moved) and the goals. Run R21 rebuilds the ECO with a
-fix for each cause; its routed stage reads the recovery check met and its first func repair read setup met before routing, and the rest of its chain was still running at the time of these notes. Sign-off with its record, the own checks
+fix for each cause; its routed stage reads the recovery check met, and
+its first func round read setup met at the repair but -3.887 ns once
+routed, since its incremental route took the changed nets on long
+detours. The rest of its chain was still running at the time of these
+notes. Sign-off with its record, the own checks
 and the hand-off views of 1.1 have not run.
 
 Known limitations found while planning it:

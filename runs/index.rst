@@ -224,13 +224,13 @@ figures are estimates.
      - 2,543 cells added
    * - :doc:`r21_alarm_eco_rerun`
      - yotei_top (release 1.1 ECO)
-     - routed stage clean; func round routing
-     - 240dc71, ef0be9c
-     - -1.369 (routed stage extraction, slow); +0.126 (first func round, repair estimate)
+     - routed stage and first func round clean; func setup open
+     - 240dc71, 217d856
+     - -1.369 (routed stage extraction, slow); -3.887 (first func round's extraction, slow; +0.126 at its repair)
      - not read
-     - 0.004 (routed stage)
+     - 0.033 (first func round)
      - 0
-     - 0 router markers (routed stage)
+     - 0 router markers (both stages)
      - not counted
 
 Areas include macros, and the top's includes the four partitions. Cell

@@ -7,9 +7,9 @@ that R20 called for (``make alarm-gds``), on 8 threads. Its repair script
 changed during the run, for a cause read in the run's own first func round,
 which was stopped in its detailed route and started again with the
 change. The routed stage (7_1) ran with the scripts of commit 240dc71, the
-func round (7_2) and the stages after it with those of ef0be9c; no input
-of the routed stage changed between the two, so every stage of R21 is
-rebuilt from ef0be9c.
+func round (7_2) with those of 217d856, after four more changes to the
+repair script read in the round's own starts (below); no input of the
+routed stage changed between the two.
 
 A first start of the rebuild, with commit f70bd75 to d68b4de's scripts,
 was stopped after 30 minutes, once R20a's recovery paths had been read
@@ -132,7 +132,7 @@ of about 250 cells left that many violations.
 Why the func round's route was slow
 ===================================
 
-Trials of the round on the routed stage's database, on 4 threads, each
+Trials of the round on the routed stage's database, on 4 threads, most
 stopped after the incremental global route, read three causes:
 
 - The incremental global route ripped up more than the repair touched.
@@ -147,8 +147,8 @@ stopped after the incremental global route, read three causes:
   left as it was locked, 53 cells moved and 327 nets were left for the
   router (2,472 cells locked), in 25 s of global route.
 - The detailed router runs its first three iterations in its incremental
-  mode, routing only nets without wires, on the whole die: a first
-  iteration took 15 minutes on 8 threads however few nets it had.
+  mode, routing only nets without wires, over the whole die: a first
+  iteration took 13 to 15 minutes on 8 threads for 656 to 682 nets.
 
 The stage now routes with ``-allow_congestion`` and locks the cells it
 left as they were (commits dff2874 and 72a1094). Two more stops followed,
@@ -170,22 +170,68 @@ each mended in the script and the round started again:
 First func round, routed
 ========================
 
+The round that ran through (commit 217d856) repaired as before, at its
+own reading (``7_2_func.summary.rpt``)::
+
+  before: setup -1.369 ns
+  slow-slew drivers of 1.0 buffered: 1
+  setup after the pass on new cells: -0.979 ns
+  setup after the pass on 1.0's nets: 0.126 ns; cells of 1.0 sized in place: 40, put back: 8
+  hold margin 0.029 ns
+  cells overlapped by new or sized cells, left free: 119
+  cells left as they were and locked with 1.0's: 2295
+  nets of new or moved cells: 635, wires removed: 518, nets without wires: 682
+  after, func: setup -3.887 ns, hold 0.033 ns
+
+The main route went from 5,854 violations to 0 in 7 iterations; three
+antenna rounds followed (15, 3 and 1 nets), each with a route of its own
+over the whole die (679, 173 and 18 violations to 0), and the antenna
+check and the router's report are empty. The stage took 7,141 s.
+
+Its extraction reads -3.887 ns of func setup, against +0.126 ns at the
+repair's reading and -1.369 ns before the round. The worst paths run
+from the publish flags to ``u_register_file.mse_alarm`` through the
+round's new and sized cells, whose nets came out routed several times
+longer than their extent: ``eco_16218/Y`` spans 51 um and loads its
+``sg13g2_a221oi_1`` with 0.10 pF (2.03 ns of slew), ``eco_16206/Y`` spans
+134 um at 0.11 pF, ``net13380`` (``rebuffer13381/X``) spans 68 um at 0.11
+pF. In R21's routed stage, where every net was routed again from a full
+global route, the same kind of gate drove 0.05 pF. The likely cause,
+read from these figures and not yet shown by a trial: the incremental
+route takes the changed nets through the column where the ECO's cells
+sit, among 1.0's wires, which the detailed router keeps fixed in its first
+iterations, and the detours are the cost; the placement estimate that
+the repair reads cannot see them.
+Recovery also fails again (-0.58 ns from ``u_core_reset.delayed``): a
+buffer of 1.0 on the reset tree, ``rebuffer13441``, now drives 0.33 pF
+over a 347 um extent.
+
 Second func round and later stages
 ==================================
 
-The second func round (7_2b, repairing to +0.3 ns), the shift and
-capture stages, the final stage, the sign-off in both power cases and the
-own checks had not run at the time of this record.
+At the time of this record the second func round (7_2b, commit 217d856)
+was running on the first round's routed database; it repairs with the same
+incremental route, so the same detours are expected. A trial outside the
+flow was also running: the first round's repaired placement with every
+signal wire routed again from a full global route with 1.0's layer
+adjustments, as the routed stage routes (``/var/cache`` probe, 6 threads),
+to read whether the repaired netlist meets once its nets are routed
+without the detours. Neither figure is part of this record.
 
 What is left
 ============
 
-- The first round's routed figure, then the rest of the chain and the
-  sign-off of R21's layout in both power cases with ``--record``.
+- A repair stage whose routing keeps the wires that the repair reads:
+  either the repair moved into the routed stage ahead of its full route,
+  or the repair stages routed in full as the routed stage is. The trial
+  above reads the second.
+- The rest of the chain, the final stage and GDS, and the sign-off of
+  R21's layout in both power cases with ``--record``.
 - Known weakness, not yet mended: ``buffer_slow_start_drivers`` marks a
   driver as done by its net's name, which a buffer put in changes. With
   the estimate the driver no longer reads slow after its buffer, so the
   repeat of R21's first try is not expected, but the check itself is not
   fixed.
-- A rebuild of the chain from ef0be9c: R21's routed stage ran with
-  240dc71, whose inputs are those of ef0be9c.
+- A rebuild of the chain from one commit: R21's routed stage ran with
+  240dc71, whose inputs are those of 217d856, and the first func round
+  with 217d856.

@@ -57,12 +57,16 @@ cells stay locked through the antenna repairs, drivers of 1.0 over the
 slew limit and slow ones get a buffer of their own, new loads are split
 off nets that would pass the fanout limit, and the repair stages estimate
 the nets they change instead of reading them with no wire (the cause of
-routing undoing their repairs). At the time of this README
-(commit of the R21 record), R21's routed stage had routed clean (0 router
+routing undoing their repairs). R21's routed stage routed clean (0 router
 markers, no antenna left) with -1.369 ns of func setup at its extraction,
-now on new logic alone, and its first func round read +0.126 ns before
-routing; that round was in its detailed route, and the rest of the chain
-and the sign-off had not run.
+now on new logic alone. Its first func round (commit 217d856, after four
+fixes to the round's routing: congestion allowed in its incremental
+routes, the cells it left locked, cells under a sized cell freed) read
++0.126 ns at the repair and routed clean, but its extraction reads
+-3.887 ns: the nets it changed came out routed several times longer than
+their extent. At the time of this README a second func round and a trial
+that routes the repaired placement in full were running; the rest of the
+chain and the sign-off had not run.
 
 Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
 `make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
@@ -146,9 +150,10 @@ gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
 Also open: release 1.1 (see above): its top's timing closure (R21 in
-progress; R20a's sign-off failed slack, electrical, frozen placement and
-goals), its sign-off in both power cases, own checks, hand-off views and
-worst-path table.
+progress: func setup -3.887 ns after its first func round, from the
+detours of its incremental route; R20a's sign-off failed slack,
+electrical, frozen placement and goals), its sign-off in both power
+cases, own checks, hand-off views and worst-path table.
 Since release 1.0, the flat-timing check names the clock tree's dummy
 loads in one note line instead of 935 warnings a run, and its unclocked
 self-test, which had failed since the head flops were added (commit
