@@ -1,8 +1,9 @@
 # Timing repair of one mode on the alarm ECO's routed top
 #
 # As in release 1.0's mode stages (flow/top/mode_eco.tcl), each stage reads
-# one mode's constraints, repairs against the previous stage's extraction,
-# made in a session of its own, and routes only the nets it changed. Here
+# one mode's constraints and repairs against the previous stage's
+# extraction, made in a session of its own; unlike them, it then routes
+# every signal net again, as the routed stage does (below). Here
 # the cells of release 1.0 are neither moved nor sized: they are locked and
 # held (flow/alarm/start_cells.tcl), so repair works on the new cells and
 # the buffers it adds.
@@ -257,6 +258,30 @@ foreach net [$block getNets] {
   }
 }
 puts $report "nets of new or moved cells: [dict size $touched], wires removed: $rerouted, nets without wires: $unrouted"
+
+# Every signal wire is then routed again, from a full global route with
+# release 1.0's layer adjustments, as the routed stage routes (placement
+# and power grid stay). Routed incrementally, R21's first func round read
+# +0.126 ns of setup at the repair and -3.887 ns at its extraction: the
+# nets it changed came out routed several times their extent
+# (eco_16218/Y: 0.10 pF over 51 um). The same repaired placement, routed
+# again in full as a trial, read +0.054 ns at its global route.
+set all 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr all
+  }
+}
+puts $report "every signal net routed again: $all wires removed"
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05 TopMetal1 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $stage.congestion.rpt -verbose
+repair_antennas sg13g2_antennanp -iterations 5
 
 set route_options [list -output_drc $stage.drc.rpt -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)]} {
