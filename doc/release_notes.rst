@@ -24,8 +24,9 @@ patched RTL, failed slack (setup, and recovery at calibration flops of
 fix for each cause; its routed stage reads the recovery check met, and
 its first func round read setup met at the repair but -3.887 ns once
 routed, since its incremental route took the changed nets on long
-detours. The rest of its chain was still running at the time of these
-notes. Sign-off with its record, the own checks
+detours. The repair stages now route every net again from a full global
+route, which read setup met at global route in a trial; the rest of the
+chain was still running at the time of these notes. Sign-off with its record, the own checks
 and the hand-off views of 1.1 have not run.
 
 Known limitations found while planning it:

@@ -186,7 +186,9 @@ own reading (``7_2_func.summary.rpt``)::
 The main route went from 5,854 violations to 0 in 7 iterations; three
 antenna rounds followed (15, 3 and 1 nets), each with a route of its own
 over the whole die (679, 173 and 18 violations to 0), and the antenna
-check and the router's report are empty. The stage took 7,141 s.
+check and the router's report are empty. The stage took 7,141 s. (Its
+database was replaced when the round was started again, below; its
+figures here come from its summary, log and reports as read then.)
 
 Its extraction reads -3.887 ns of func setup, against +0.126 ns at the
 repair's reading and -1.369 ns before the round. The worst paths run
@@ -209,22 +211,32 @@ over a 347 um extent.
 Second func round and later stages
 ==================================
 
-At the time of this record the second func round (7_2b, commit 217d856)
-was running on the first round's routed database; it repairs with the same
-incremental route, so the same detours are expected. A trial outside the
-flow was also running: the first round's repaired placement with every
-signal wire routed again from a full global route with 1.0's layer
-adjustments, as the routed stage routes (``/var/cache`` probe, 6 threads),
-to read whether the repaired netlist meets once its nets are routed
-without the detours. Neither figure is part of this record.
+The second func round (7_2b) started on the first round's routed database
+with the same incremental route, and was stopped once the cause above
+was read. A trial outside the flow took the first round's repaired
+placement (its ``7_2_func.odb``), removed every signal wire and routed it
+again from a full global route with 1.0's layer adjustments, as the
+routed stage routes (6 threads). At its global route, with the parasitics
+estimated from the global route, it reads::
+
+  func setup (clk):  +0.054 ns   u_register_file.state[2] -> g_mse[0].u_mse.threshold[12]
+  recovery:          +0.93 ns    u_core_reset.delayed -> calibration[238]
+
+The worst paths are no longer the new logic's paths into
+``u_register_file.mse_alarm``. Its detailed route and extraction had not
+ended at the time of this record. The repair stages now route every
+signal net again in the same way (commit b67bb94), so the first func round
+was started again with it; that run had not ended at the time of this
+record, and its figures are not part of it.
 
 What is left
 ============
 
-- A repair stage whose routing keeps the wires that the repair reads:
-  either the repair moved into the routed stage ahead of its full route,
-  or the repair stages routed in full as the routed stage is. The trial
-  above reads the second.
+- The first func round routed in full (commit b67bb94): its extraction,
+  to confirm the trial's global-route figure, then the second round only
+  if it misses. Each round routed in full costs a detailed route of the
+  whole top (the routed stage's took 10 iterations and most of its
+  5,950 s).
 - The rest of the chain, the final stage and GDS, and the sign-off of
   R21's layout in both power cases with ``--record``.
 - Known weakness, not yet mended: ``buffer_slow_start_drivers`` marks a
@@ -233,5 +245,4 @@ What is left
   repeat of R21's first try is not expected, but the check itself is not
   fixed.
 - A rebuild of the chain from one commit: R21's routed stage ran with
-  240dc71, whose inputs are those of 217d856, and the first func round
-  with 217d856.
+  240dc71, whose inputs are those of b67bb94.

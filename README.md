@@ -64,9 +64,12 @@ fixes to the round's routing: congestion allowed in its incremental
 routes, the cells it left locked, cells under a sized cell freed) read
 +0.126 ns at the repair and routed clean, but its extraction reads
 -3.887 ns: the nets it changed came out routed several times longer than
-their extent. At the time of this README a second func round and a trial
-that routes the repaired placement in full were running; the rest of the
-chain and the sign-off had not run.
+their extent. Routed again in full from a new global route, as the
+routed stage is, the same repaired placement reads +0.054 ns at global
+route (a trial), so the repair stages now route every signal net again
+(commit b67bb94). At the time of this README (commit of the R21 record)
+the first func round was running again with that change; its extraction,
+the rest of the chain and the sign-off had not run.
 
 Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
 `make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
