@@ -67,9 +67,13 @@ $(ALARM)/eco_cells.tcl: $(ALARM)/cones.hash
 	  $(YOSYS) -c flow/alarm/netlist_json.tcl,$(ALARM)/start_json.log)
 	python3 flow/alarm/cones.py $(ALARM)/1_synth.json $(ALARM)/start.json $@ --report $(ALARM)/cones.rpt
 
-# Back end on eight threads, as release 1.0's
-ALARM_BACK_STAGES := $(foreach stage,7_1_alarm 7_2_func 7_2b_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
-$(ALARM_BACK_STAGES): private export THREADS := 8
+# Back end: the routed stage on eight threads, as release 1.0's; the
+# repair stages, each of which routes every signal net again, and the final
+# stage on twelve, the chain running alone (R21: a repair stage's detailed
+# route took about an hour on eight, at 7.9 times its elapsed time in CPU)
+$(ALARM)/7_1_alarm.hash $(ALARM)/7_1_alarm.odb: private export THREADS := 8
+ALARM_BACK_STAGES := $(foreach stage,7_2_func 7_2b_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
+$(ALARM_BACK_STAGES): private export THREADS := 12
 ALARM_BACK_LOAD := $(TOP_BACK_LOAD) flow/scripts/route_antennas.tcl
 
 # The ECO proper, on 1.0's final top

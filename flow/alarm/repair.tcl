@@ -87,7 +87,17 @@ if {$mode eq "func"} {
   puts $report [format "before: setup %.3f ns" $setup]
 }
 puts [format "%s repair: before, setup %.3f ns, hold %.3f ns" $mode $setup $hold]
-if {$hold >= $hold_margin && $setup >= 0.0 && $mode ne "func"} {
+# The second func round is there for a first round whose routed extraction
+# misses. Where that extraction meets setup and hold, with no slew,
+# capacitance or fanout violation, the round changes nothing: run anyway,
+# its repair_design and its full route would cost a detailed route (about
+# 1.5 hours on 8 threads) for no figure it has to mend.
+set second_round [expr {$mode eq "func" && $allowance > 0.0}]
+if {$second_round} {
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $report "before: slew, capacitance and fanout violations: [join $electrical {, }]"
+}
+if {$hold >= $hold_margin && $setup >= 0.0 && ($mode ne "func" || ($second_round && $electrical eq {0 0 0}))} {
   puts $report "no repair needed"
   close $report
   file copy -force $source_stage.odb $stage.odb
