@@ -98,7 +98,8 @@ touch $@
 endef
 
 $(ALARM)/7_2_func.hash: $(ALARM)/7_1_alarm.odb FORCE
-	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	  ECO_ROUTING_ALLOWANCE=$(ALARM_ROUTING_ALLOWANCE)
 $(ALARM)/7_2_func.odb: $(ALARM)/7_2_func.hash
 	$(call run_stage,env EXTRACT_STAGE=7_1_alarm $(OPENROAD) flow/scripts/extract_stage.tcl,$(ALARM)/7_1_alarm_extract.log)
 	@# 1.0's stage check compares functional setup with its func ECO stage's
@@ -114,11 +115,16 @@ $(ALARM)/7_2_func.odb: $(ALARM)/7_2_func.hash
 # which routing undid R20b's second round as a trial; where it meets, the
 # round repairs no setup (flow/alarm/repair.tcl).
 # Later stages' checks compare functional setup with this round's.
+# The first round has the same allowance: set on the second round's target
+# alone, it reached the first through make's inheritance by prerequisites
+# whenever make built the chain, so R20 and R21 ran both rounds with it; it
+# is now set on both, and the round's number is private to the second.
 ALARM_ROUTING_ALLOWANCE := 0.3
-$(ALARM)/7_2b_func.odb: export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)
+$(ALARM)/7_2_func.odb $(ALARM)/7_2b_func.odb: private export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)
+$(ALARM)/7_2b_func.odb: private export ECO_FUNC_ROUND := 2
 $(ALARM)/7_2b_func.hash: $(ALARM)/7_2_func.odb FORCE
 	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER) \
-	  ECO_ROUTING_ALLOWANCE=$(ALARM_ROUTING_ALLOWANCE)
+	  ECO_ROUTING_ALLOWANCE=$(ALARM_ROUTING_ALLOWANCE) ECO_FUNC_ROUND=2
 $(ALARM)/7_2b_func.odb: $(ALARM)/7_2b_func.hash
 	ln -sf 7_2b_func.summary.rpt $(ALARM)/5_4_eco.summary.rpt
 	$(call alarm_repair,func,7_2_func,7_2_func_func,7_2b_func,func)

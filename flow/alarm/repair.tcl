@@ -68,8 +68,8 @@ close $channel
 
 set hold_margin 0.03
 set setup_margin 0.02
-# Room kept for what routing adds to the repaired paths: none in the first
-# func round; ECO_ROUTING_ALLOWANCE in the second (flow/alarm.mk), since
+# Room kept for what routing adds to the repaired paths, in both func
+# rounds: ECO_ROUTING_ALLOWANCE (flow/alarm.mk), since
 # there the repair's view of new and changed nets read 0.30 ns better
 # than their routed extraction (R20b's second round as a trial: -0.073 ns
 # repaired, -0.375 ns routed), and the placement estimate below still
@@ -87,17 +87,20 @@ if {$mode eq "func"} {
   puts $report [format "before: setup %.3f ns" $setup]
 }
 puts [format "%s repair: before, setup %.3f ns, hold %.3f ns" $mode $setup $hold]
-# The second func round is there for a first round whose routed extraction
-# misses. Where that extraction meets setup and hold, with no slew,
-# capacitance or fanout violation, the round changes nothing: run anyway,
-# its repair_design and its full route would cost a detailed route (about
-# 1.5 hours on 8 threads) for no figure it has to mend.
-set second_round [expr {$mode eq "func" && $allowance > 0.0}]
+# The second func round (ECO_FUNC_ROUND 2) is there for a first round whose
+# routed extraction misses. Where that extraction meets setup and hold,
+# with no slew or capacitance violation, the round changes nothing: run
+# anyway, its repair_design and its full route would cost a detailed route
+# (about 1.5 hours on 8 threads) for no figure it has to mend. Fanout is
+# not counted here: sta::max_fanout_violation_count crashes (signal 11 in
+# CheckFanouts::check, on R21's routed stage), and fanout is the
+# netlist's, which the first round's repair_design has repaired.
+set second_round [expr {$mode eq "func" && [info exists ::env(ECO_FUNC_ROUND)] && $::env(ECO_FUNC_ROUND) == 2}]
 if {$second_round} {
-  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-  puts $report "before: slew, capacitance and fanout violations: [join $electrical {, }]"
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $report "before: slew and capacitance violations: [join $electrical {, }]"
 }
-if {$hold >= $hold_margin && $setup >= 0.0 && ($mode ne "func" || ($second_round && $electrical eq {0 0 0}))} {
+if {$hold >= $hold_margin && $setup >= 0.0 && ($mode ne "func" || ($second_round && $electrical eq {0 0}))} {
   puts $report "no repair needed"
   close $report
   file copy -force $source_stage.odb $stage.odb
