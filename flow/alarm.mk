@@ -72,7 +72,7 @@ $(ALARM)/eco_cells.tcl: $(ALARM)/cones.hash
 # stage on twelve, the chain running alone (R21: a repair stage's detailed
 # route took about an hour on eight, at 7.9 times its elapsed time in CPU)
 $(ALARM)/7_1_alarm.hash $(ALARM)/7_1_alarm.odb: private export THREADS := 8
-ALARM_BACK_STAGES := $(foreach stage,7_2_func 7_2b_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
+ALARM_BACK_STAGES := $(foreach stage,7_2_func 7_2b_func 7_2c_func 7_3_shift 7_4_capture 6_final,$(ALARM)/$(stage).hash $(ALARM)/$(stage).odb)
 $(ALARM_BACK_STAGES): private export THREADS := 12
 ALARM_BACK_LOAD := $(TOP_BACK_LOAD) flow/scripts/route_antennas.tcl
 
@@ -114,24 +114,38 @@ $(ALARM)/7_2_func.odb: $(ALARM)/7_2_func.hash
 # routed extraction misses, it repairs to 0.3 ns over zero, the 0.30 ns by
 # which routing undid R20b's second round as a trial; where it meets, the
 # round repairs no setup (flow/alarm/repair.tcl).
-# Later stages' checks compare functional setup with this round's.
+# Later stages' checks compare functional setup with the last func round's.
 # The first round has the same allowance: set on the second round's target
 # alone, it reached the first through make's inheritance by prerequisites
 # whenever make built the chain, so R20 and R21 ran both rounds with it; it
 # is now set on both, and the round's number is private to the second.
 ALARM_ROUTING_ALLOWANCE := 0.3
-$(ALARM)/7_2_func.odb $(ALARM)/7_2b_func.odb: private export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)
-$(ALARM)/7_2b_func.odb: private export ECO_FUNC_ROUND := 2
-$(ALARM)/7_2b_func.hash: $(ALARM)/7_2_func.odb FORCE
-	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER) \
-	  ECO_ROUTING_ALLOWANCE=$(ALARM_ROUTING_ALLOWANCE) ECO_FUNC_ROUND=2
-$(ALARM)/7_2b_func.odb: $(ALARM)/7_2b_func.hash
-	ln -sf 7_2b_func.summary.rpt $(ALARM)/5_4_eco.summary.rpt
-	$(call alarm_repair,func,7_2_func,7_2_func_func,7_2b_func,func)
-$(ALARM)/7_3_shift.hash: $(ALARM)/7_2b_func.odb FORCE
+$(ALARM)/7_2_func.odb: private export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)
+# A later func round: its stage, then its source stage
+define alarm_func_round
+$(ALARM)/$(1).odb: private export ECO_ROUTING_ALLOWANCE := $(ALARM_ROUTING_ALLOWANCE)
+$(ALARM)/$(1).odb: private export ECO_FUNC_ROUND := 2
+$(ALARM)/$(1).hash: $(ALARM)/$(2).odb FORCE
+	@$$(STAGE_HASH) $$@ $$< $$(ALARM_REPAIR_INPUTS) THREADS=$$(THREADS) SIGNAL_LAYERS=$$(SIGNAL_LAYERS) DROUTE_END_ITER=$$(DROUTE_END_ITER) \
+	  ECO_ROUTING_ALLOWANCE=$$(ALARM_ROUTING_ALLOWANCE) ECO_FUNC_ROUND=2
+$(ALARM)/$(1).odb: $(ALARM)/$(1).hash
+	ln -sf $(1).summary.rpt $(ALARM)/5_4_eco.summary.rpt
+	$$(call alarm_repair,func,$(2),$(2)_func,$(1),func)
+endef
+$(eval $(call alarm_func_round,7_2b_func,7_2_func))
+# A third func round, as the second, on the second round's routed
+# extraction. R21's second round, routed in full, read -0.054 ns there
+# (+0.065 ns at its repair, from -0.756 ns): its repair spent its setup
+# pass on a driver of 1.0 that only the buffering after it could mend
+# (_14708_, 1.94 ns), so the new cells' paths that routing then left at
+# -0.054 ns (through eco_16995/Y, 0.74 ns) had no pass of their own. Each
+# full route moves 1.0's nets too, so a round that meets ends the chain's
+# repair: where this round's source meets, it changes nothing.
+$(eval $(call alarm_func_round,7_2c_func,7_2b_func))
+$(ALARM)/7_3_shift.hash: $(ALARM)/7_2c_func.odb FORCE
 	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(ALARM)/7_3_shift.odb: $(ALARM)/7_3_shift.hash
-	$(call alarm_repair,shift,7_2b_func,7_2b_func_func,7_3_shift,shift func)
+	$(call alarm_repair,shift,7_2c_func,7_2c_func_func,7_3_shift,shift func)
 $(ALARM)/7_4_capture.hash: $(ALARM)/7_3_shift.odb FORCE
 	@$(STAGE_HASH) $@ $< $(ALARM_REPAIR_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(ALARM)/7_4_capture.odb: $(ALARM)/7_4_capture.hash
