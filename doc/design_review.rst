@@ -324,7 +324,7 @@ MSE alarm and the interface's section MSE alarm.
        above 15, which read back 0. No sum can pass the threshold at
        L = 65,535, so those cases check that the bit stays clear.
      - bench passes on the patched RTL (22 of 22 items); the ECO top is
-       built but not signed off (R20)
+       built but not signed off (R21)
    * - E2
      - The interface's rule for a write and a read in the same cycle
        (write first, the read returns the written value) is wrong for a
@@ -338,7 +338,7 @@ MSE alarm and the interface's section MSE alarm.
      - bench: a write and a read of MSE_ALARM in the same cycle, with and
        without a publish on the write's edge.
      - bench passes on the patched RTL; the ECO top is built but not
-       signed off (R20)
+       signed off (R21)
    * - E3
      - New arms in the read multiplexer change the next state of every
        read-data bit, so copying the changed cones would replace the whole
@@ -352,10 +352,11 @@ MSE alarm and the interface's section MSE alarm.
      - sign-off's frozen figures (cells added and removed, nets routed
        again) against the estimate; equivalence of the ECO's netlist with
        the patched synthesis and with the patched RTL.
-     - open: on R20a, a diagnostic sign-off of the ECO top that fails
-       setup, equivalence with the patched synthesis passed (6 of 6
-       items) and 2,543 cells were added, against 1,496 from the cones;
-       the register proof against the patched RTL was not read yet
+     - open: on R21b, a diagnostic sign-off of the ECO top that fails
+       slack, clocks and electrical, equivalence with the patched
+       synthesis (6 of 6 items) and the register proof against the
+       patched RTL (6 of 6) passed, and 2,503 cells were added (goal at
+       most 2,700; 1,496 from the cones), none removed
    * - E4
      - The final database is filled, so with every start cell locked no
        site is free for a new cell, and removing fill without a named
@@ -366,7 +367,8 @@ MSE alarm and the interface's section MSE alarm.
        its reason.
      - the ECO's frozen placement item: no start cell moved, and removals
        only in those two classes.
-     - open: on R20a the fill needed no exception (sign-off leaves it out
-       of the placement item) and no gate was swept, but six cells of 1.0
-       moved in the routed stage's antenna repair on its global route,
-       which legalizes after the stage has unlocked 1.0's cells
+     - passed on R21b's diagnostic sign-off (frozen, 5 of 5 items: no
+       cell of 1.0 moved, 1.0's cells locked through the antenna
+       repairs); the fill needed no exception and no gate was swept. R21b
+       fails other checks, so the item stands again on the signed-off
+       layout

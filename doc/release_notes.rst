@@ -14,20 +14,20 @@ sign-off stay those of release 1.0.
 
 It is built but not signed off. The RTL and bench patches exist, and on
 the patched copy the bench, coverage and mutants pass at the release's
-bars. Run R20 routed the ECO on 1.0's top clean and took it through the
-repair stages to GDS (layout R20a), with 2,543 cells added, but func setup
-stayed at -0.848 ns, and a diagnostic sign-off of R20a, which passed
-equivalence with the patched synthesis and the register proof against the
-patched RTL, failed slack (setup, and recovery at calibration flops of
-1.0), electrical (slew and fanout at drivers of 1.0), frozen placement
-(six cells of 1.0 moved) and the goals. Run R21 rebuilds the ECO with a
-fix for each cause; its routed stage reads the recovery check met, and
-its first func round read setup met at the repair but -3.887 ns once
-routed, since its incremental route took the changed nets on long
-detours. The repair stages now route every net again from a full global
-route, which read setup met at global route in a trial; the rest of the
-chain was still running at the time of these notes. Sign-off with its record, the own checks
-and the hand-off views of 1.1 have not run.
+bars. Run R20 took the ECO to GDS (layout R20a, func setup -0.848 ns),
+and its diagnostic sign-off failed slack, electrical, frozen placement
+and the goals. Run R21 rebuilt it with a fix for each cause. Its repair
+rounds route every signal net again from a full global route: the third
+round's layout, R21c, meets func setup at its own extraction
+(+0.063 ns). A diagnostic sign-off of the second round's layout, R21b
+(-0.054 ns), passed frozen placement, equivalence, the register proof,
+routing, antennas, IR and power, and failed slack, clocks (new threshold
+flops clocked about 1 ns after the port registers' mean), electrical
+(fanout 9 at two new cells, slews at two pins of 1.0 after routing, and
+``rst_n`` without a port buffer) and goals (an error only). The clock,
+fanout and port-buffer faults come from the routed stage and need it run
+again. Sign-off with its record, the own checks and the hand-off views of
+1.1 have not run.
 
 Known limitations found while planning it:
 

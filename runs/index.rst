@@ -224,14 +224,14 @@ figures are estimates.
      - 2,543 cells added
    * - :doc:`r21_alarm_eco_rerun`
      - yotei_top (release 1.1 ECO)
-     - routed stage and first func round clean; func setup open
-     - 240dc71, 217d856
-     - -1.369 (routed stage extraction, slow); -3.887 (first func round's extraction, slow; +0.126 at its repair)
-     - not read
-     - 0.033 (first func round)
+     - GDS of R21b and R21c; diagnostic sign-off of R21b (slack, clocks, electrical open); func setup met at R21c's extraction
+     - 240dc71, 217d856, 2013dd3, c558c0b
+     - -1.369 (routed stage extraction, slow); -3.887 (first func round routed incrementally); -0.756, -0.054 (R21b), +0.063 (R21c), each at its round's extraction, slow
+     - -0.107 (R21b at sign-off)
+     - 0.041 (R21b), 0.052 (R21c)
      - 0
-     - 0 router markers (both stages)
-     - not counted
+     - 0 router markers (every stage)
+     - 2,503 cells added (R21b, sign-off's count)
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,

@@ -3,13 +3,16 @@ R21: release 1.1 alarm ECO, second pass
 ==========================================
 
 Run R21 rebuilt the alarm ECO from release 1.0's final top with every fix
-that R20 called for (``make alarm-gds``), on 8 threads. Its repair script
-changed during the run, for a cause read in the run's own first func round,
-which was stopped in its detailed route and started again with the
-change. The routed stage (7_1) ran with the scripts of commit 240dc71, the
-func round (7_2) with those of 217d856, after four more changes to the
-repair script read in the round's own starts (below); no input of the
-routed stage changed between the two.
+that R20 called for (``make alarm-gds``). Its repair script changed
+during the run, for causes read in the run's own func rounds, each
+stopped or judged and started again with the change. The routed stage
+(7_1) ran with the scripts of commit 240dc71 on 8 threads; the first
+func round ran routed incrementally with those of 217d856, then, routed
+in full, the first and second rounds with those of 2013dd3 and a third
+round with c558c0b, on 12 threads. No input of the routed stage changed
+after it ran. Two layouts went to GDS: R21b (two func rounds, func
+setup -0.054 ns) and R21c (three rounds, +0.063 ns), both from the same
+routed stage.
 
 A first start of the rebuild, with commit f70bd75 to d68b4de's scripts,
 was stopped after 30 minutes, once R20a's recovery paths had been read
@@ -223,26 +226,198 @@ estimated from the global route, it reads::
   recovery:          +0.93 ns    u_core_reset.delayed -> calibration[238]
 
 The worst paths are no longer the new logic's paths into
-``u_register_file.mse_alarm``. Its detailed route and extraction had not
-ended at the time of this record. The repair stages now route every
-signal net again in the same way (commit b67bb94), so the first func round
-was started again with it; that run had not ended at the time of this
-record, and its figures are not part of it.
+``u_register_file.mse_alarm``. The trial was stopped in its detailed
+route (98 violations after five iterations) when the session ended, and
+gave no routed figure. The repair stages now route every signal net again
+in the same way (commit b67bb94), and the first func round was started
+again with it; its figures follow.
+
+First func round, routed in full
+================================
+
+The first func round ran again with the full route (commits 5f869d3 and
+2013dd3: scripts of b67bb94, on 12 threads, and the routing allowance
+stated on the round). Its repair read as in the round before, figure for
+figure, since the repair's inputs had not changed; its route then removed
+all 20,185 signal wires and routed again from a full global route (no
+overflow, 3,106,396 um against 2,584,332 um in release 1.0's global
+route), 10,227 violations at the first iteration and 0 at the twelfth,
+then three antenna rounds (490 violations to 0). Router and antenna
+reports are empty; the stage took 4,672 s. Its extraction reads::
+
+  setup after the pass on 1.0's nets: 0.126 ns; cells of 1.0 sized in place: 40, put back: 8
+  every signal net routed again: 20185 wires removed
+  after, func: setup -0.756 ns, hold -0.062 ns
+
+against -3.887 ns with the incremental route and +0.054 ns at the
+trial's global route. The worst path ends at the publish gate of
+``g_mse[3].u_mse.g_track[0]``, whose enable ``_14708_`` (a
+``sg13g2_nor3_1`` of 1.0) drives 0.13 pF over three pins 291 um apart
+in 1.95 ns; next come the new paths from the publish flags into
+``u_register_file.mse_alarm`` (-0.38 to -0.04 ns), each through
+``sg13g2_a221oi_1`` cells of the patch driving nets of 90 to 195 um, and
+``_16311_`` of 1.0 (``sg13g2_nor4_1``, 1.68 ns) into
+``acknowledge_data[13]`` (-0.11 ns). Hold misses at four endpoints of
+1.0, from the calibration and accumulator flops into
+``u_delay_line.capture`` (-0.06 ns at slow, -0.04 ns at fast).
+
+Routed again in full, release 1.0's nets come out longer than in 1.0 and
+change from one full route to the next. Of the 6,561 nets of 1.0 above
+0.01 pF in both, the capacitance against 1.0's final extraction has a
+median ratio of 1.04, 1.37 at the 90th percentile and 1.92 at the 99th,
+and 348 nets gained over 0.03 pF; between the routed stage's extraction
+and this round's (8,419 nets, nearly the same placement) the ratios are
+0.99, 1.21 and 1.61, with 169 nets over 0.03 pF. The 897 clock nets of
+1.0 are routed again too: against 1.0, ratios of 0.91 at the 10th
+percentile, 1.30 at the 90th and up to 4.2 (``clknet_leaf_4_clk_top``,
+0.084 to 0.242 pF), which moves clock arrivals that the repair had read.
+(Read with a script on the stages' SPEF, not part of the flow.)
+
+Two faults of the stage script were found on the way and mended: make
+passed the second round's routing allowance to the first through
+inheritance by prerequisites (so R20 and R21 ran both rounds with
+0.3 ns; it is now stated for both), and the second round's new check for
+slew, capacitance and fanout stopped the stage on a crash of
+``sta::max_fanout_violation_count`` (signal 11), so fanout is left out of
+that check.
+
+Second func round, routed in full
+=================================
+
+The second round (7_2b, same scripts) repaired on the first round's
+routed extraction with the routing allowance of 0.3 ns. Its setup pass on
+the new cells read -0.727 ns, since the worst path ran through
+``_14708_``, a cell of 1.0 that the pass may not size; the buffering of
+slow drivers of 1.0 after it then put ``sg13g2_buf_4`` cells beside
+``_14708_`` (1.944 ns), ``_13005_`` (1.214 ns) and ``_14707_``
+(1.274 ns), and four delay cells mended the hold of 1.0's capture flops::
+
+  before: setup -0.756 ns
+  before: slew and capacitance violations: 1, 0
+  setup after the pass on new cells: -0.727 ns
+  setup after buffering 3 slow drivers of 1.0: 0.065 ns
+  nets of new or moved cells: 211, wires removed: 30, nets without wires: 250
+  every signal net routed again: 20624 wires removed
+  after, func: setup -0.054 ns, hold 0.041 ns
+
+The route went from 10,452 violations to 0 in six iterations, then three
+antenna rounds (260, 7 and a few to 0), clean. Seven nets were held in the
+repair, their global route not reaching their pins (``RSZ-0074``), among
+them ``net13255`` of ``fanout13255``. The two paths left below zero run
+from ``g_mse[0].u_mse.g_track[1].publish_flag`` into
+``u_register_file.mse_alarm[12]`` and ``[4]`` (-0.05 ns), through
+``eco_16995`` (``sg13g2_a221oi_1`` of the patch, 0.74 ns) and
+``fanout13255`` (``sg13g2_buf_1``, 0.53 ns for 0.10 pF); the next path
+meets by 0.09 ns. The shift and capture stages found hold at +0.041 ns
+and setup met, and repaired nothing; the final stage and GDS followed
+(21:30 UTC). This layout, R21b, misses func setup by 0.054 ns.
+
+A third func round (7_2c, commit c558c0b) repairs on the second round's
+extraction, where the new cells' paths are now the worst and get the
+setup pass of their own that the second round spent on ``_14708_``.
+
+A trial of another route for the later rounds was started and stopped to
+free its cores for the third round: the nets that a round changes routed
+from an incremental global route with 1.0's layer adjustments, every
+other net detail-routed again from the guides that the source stage's
+database keeps, and the clock nets that the round left kept with their
+wires. It had not passed its first detailed-route iteration, and gave no
+figure.
+
+Third func round, routed in full
+================================
+
+The third round (7_2c, commit c558c0b) repaired on the second round's
+extraction. With the new cells' paths now the worst, its setup pass on
+them took the reading from -0.054 to +0.085 ns, and the pass on 1.0's
+nets to +0.212 ns, with no cell of 1.0 sized::
+
+  before: setup -0.054 ns
+  before: slew and capacitance violations: 3, 0
+  slow-slew drivers of 1.0 buffered: 1
+  setup after the pass on new cells: 0.085 ns
+  setup after the pass on 1.0's nets: 0.212 ns; cells of 1.0 sized in place: 0, put back: 0
+  nets of new or moved cells: 109, wires removed: 67, nets without wires: 139
+  every signal net routed again: 20777 wires removed
+  after, func: setup 0.063 ns, hold 0.052 ns
+
+The route ended clean after its antenna rounds (empty router and antenna
+reports; 4,801 s on 12 threads). At its extraction func setup is met for
+the first time in the ECO, +0.063 ns, the worst path from
+``g_mse[0].u_mse.threshold[23]`` into ``u_register_file.mse_alarm[0]``;
+hold +0.052 ns. The full route lost 0.15 ns of the repair's reading
+(0.212 to 0.063 ns), within the allowance of 0.3 ns. This layout is R21c.
+
+.. figure:: img/r21c_top_1_1_eco_cells.png
+
+   R21c: the cells that the ECO added (red) on release 1.0's top, in the
+   logic column west of the partitions (``make pictures-1.1`` at commit
+   c558c0b, copied from ``runs/img/top_1_1_eco_cells.png``, which stays
+   R20a's; the whole layout without marks is
+   ``img/r21c_top_1_1_final.png``).
+
+Diagnostic sign-off of R21b
+===========================
+
+R21b's final database and GDS (func setup -0.054 ns) were judged by the
+sign-off command as a diagnosis, with ``--only logic,layout,timing,goals``
+on 3 cores (the function group ran in CI on the patched copy, the decks
+were left out to save their time; not recorded, 56 minutes). Eighteen
+checks passed, among them frozen (5 of 5: no cell of 1.0 moved, which
+R20a failed), equivalence with the patched synthesis, the register proof
+against the patched RTL, placement, routing, antenna, grid, IR and
+power. Four failed::
+
+  SIGNOFF FAIL yotei_top_1_1-func (not signed off): 18 passed; failed: slack, clocks, electrical, goals
+
+- slack: func and mbist setup at slow, -0.054 ns, the two paths into
+  ``u_register_file.mse_alarm[12]`` and ``[4]`` above; recovery, which
+  R20a failed, passes.
+- electrical: slew at ``u_delay_line.g_macro[0].u_sram.u_macro/A_BIST_DIN[63]``
+  (0.750 ns against the macro's 0.595 ns at slow, 0.383 against 0.380 at
+  fast), a net of 1.0 that the full routes made longer, and at
+  ``u_register_file.u_op_gate.u_cell/GATE`` (2.61 against 2.507 ns);
+  fanout 9 against 8 at ``g_mse[0].u_mse.threshold[19]`` (a new flop)
+  and ``eco_split_576`` (a new split buffer of the routed stage); and
+  ``rst_n`` now meets logic with no buffer between (port_buffers).
+- clocks: the port registers' spread, 0.984 ns against 0.5 ns at slow in
+  func, from ``g_mse[0].u_mse.threshold[19]``, clocked at 4.938 ns against
+  a mean of 3.953 ns (7 of 176 registers over; 0.977 ns against 0.6 ns
+  in shift and capture). The new threshold flops hang on new clock leaves
+  that the routed stage put on a trunk buffer beside their parent's
+  driver (the fix for R20a's recovery), which makes them late.
+- goals: an error only, since the bench's throughput figure comes from
+  the function group that was left out; cells added and cells moved met
+  their goals (2,503 cells added against at most 2,700, none moved, 46
+  of 1.0's sized in place).
+
+Fanout, the port buffer and the clock arrivals of the new flops come from
+the routed stage (7_1), which no repair round changes: the rounds keep
+its clock tree and read fanout as the netlist's. They need a fix in the
+routed stage's script and a new run of the whole chain.
 
 What is left
 ============
 
-- The first func round routed in full (commit b67bb94): its extraction,
-  to confirm the trial's global-route figure, then the second round only
-  if it misses. Each round routed in full costs a detailed route of the
-  whole top (the routed stage's took 10 iterations and most of its
-  5,950 s).
-- The rest of the chain, the final stage and GDS, and the sign-off of
-  R21's layout in both power cases with ``--record``.
+- R21c (the third func round's layout, func setup +0.063 ns at its
+  extraction) went on to its final stage and GDS (22:59 UTC), and a whole
+  sign-off run of it in the functional power case started, as a diagnosis;
+  its result is not part of this record.
+- The routed stage's faults that R21b's diagnosis shows and no repair
+  round mends: a new flop and a split buffer over the fanout limit, the
+  new threshold flops' clock arrivals (late by about 1 ns against the
+  port registers' mean), and ``rst_n`` without a port buffer. Each needs
+  its cause read in the routed stage's script and a new run of the whole
+  chain (about 6.5 hours on this machine: the routed stage, three func
+  rounds routed in full, the checks and the final stage).
+- Each round routed in full moves 1.0's nets and clock nets again. A
+  route from the kept global route of the nets a round leaves (tried in
+  part above, no figure) would keep what the repair read.
 - Known weakness, not yet mended: ``buffer_slow_start_drivers`` marks a
-  driver as done by its net's name, which a buffer put in changes. With
-  the estimate the driver no longer reads slow after its buffer, so the
-  repeat of R21's first try is not expected, but the check itself is not
-  fixed.
-- A rebuild of the chain from one commit: R21's routed stage ran with
-  240dc71, whose inputs are those of b67bb94.
+  driver as done by its net's name, which a buffer put in changes.
+- The chain from one commit: R21's routed stage ran with 240dc71, the
+  func rounds with c558c0b, whose routed-stage inputs are those of
+  240dc71.
+- The 1.1 sign-off in both power cases with ``--record``, the own checks,
+  the hand-off views and the worst-path table wait for a layout that
+  passes.

@@ -52,24 +52,27 @@ Run R21 (`runs/r21_alarm_eco_rerun.rst`) rebuilds the ECO with the fixes
 for each of those (commits 240dc71 and ef0be9c): new clock leaves far from
 their parent hang on a trunk buffer beside the parent's driver (R20a's
 leaves had made the register tree's clock 0.32 ns later, the cause of the
-recovery miss; R21's routed stage reads recovery at +0.214 ns), 1.0's
-cells stay locked through the antenna repairs, drivers of 1.0 over the
-slew limit and slow ones get a buffer of their own, new loads are split
-off nets that would pass the fanout limit, and the repair stages estimate
-the nets they change instead of reading them with no wire (the cause of
-routing undoing their repairs). R21's routed stage routed clean (0 router
-markers, no antenna left) with -1.369 ns of func setup at its extraction,
-now on new logic alone. Its first func round (commit 217d856, after four
-fixes to the round's routing: congestion allowed in its incremental
-routes, the cells it left locked, cells under a sized cell freed) read
-+0.126 ns at the repair and routed clean, but its extraction reads
--3.887 ns: the nets it changed came out routed several times longer than
-their extent. Routed again in full from a new global route, as the
-routed stage is, the same repaired placement reads +0.054 ns at global
-route (a trial), so the repair stages now route every signal net again
-(commit b67bb94). At the time of this README (commit of the R21 record)
-the first func round was running again with that change; its extraction,
-the rest of the chain and the sign-off had not run.
+recovery miss), 1.0's cells stay locked through the antenna repairs,
+drivers of 1.0 over the slew limit and slow ones get a buffer of their
+own, new loads are split off nets that would pass the fanout limit, and
+the repair stages estimate the nets they change. Its routed stage routed
+clean with -1.369 ns of func setup. Routed incrementally, its first func
+round read -3.887 ns (the changed nets took long detours), so the repair
+rounds now route every signal net again from a full global route (commit
+b67bb94). So routed, the first round read -0.756 ns, a second -0.054 ns
+(layout R21b) and a third +0.063 ns (layout R21c, commit c558c0b), each
+at its own extraction; each full route also lengthens some of 1.0's nets
+and clock nets anew. A diagnostic sign-off of R21b (not recorded) passed
+18 checks, frozen placement among them (no cell of 1.0 moved, 2,503 cells
+added against the goal of 2,700), and failed slack (-0.054 ns), clocks
+(two new threshold flops about 1 ns late against the port registers'
+mean), electrical (fanout 9 at a new flop and a new split buffer, slew at
+an SRAM BIST input and a gate enable of 1.0 after routing, and `rst_n`
+meeting logic with no buffer) and goals (an error only, as the function
+group was left out). The clock, fanout and port-buffer faults come from
+the routed stage, which no repair round changes. At the time of this
+README (commit of the R21 record) a whole diagnostic sign-off of R21c
+was running.
 
 Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
 `make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
@@ -152,11 +155,11 @@ checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
-Also open: release 1.1 (see above): its top's timing closure (R21 in
-progress: func setup -3.887 ns after its first func round, from the
-detours of its incremental route; R20a's sign-off failed slack,
-electrical, frozen placement and goals), its sign-off in both power
-cases, own checks, hand-off views and worst-path table.
+Also open: release 1.1 (see above): its top's closure (R21c meets func
+setup at its own extraction, +0.063 ns; R21b's diagnostic sign-off failed
+slack, clocks and electrical, the last two from the routed stage), its
+sign-off in both power cases, own checks, hand-off views and worst-path
+table, and the rebuild of its chain from one commit.
 Since release 1.0, the flat-timing check names the clock tree's dummy
 loads in one note line instead of 935 warnings a run, and its unclocked
 self-test, which had failed since the head flops were added (commit
