@@ -396,6 +396,26 @@ the routed stage (7_1), which no repair round changes: the rounds keep
 its clock tree and read fanout as the netlist's. They need a fix in the
 routed stage's script and a new run of the whole chain.
 
+Read from R21c's final database after the diagnosis (a script, not part
+of the flow; not yet tried as a fix):
+
+- Clocks and fanout at ``g_mse[0].u_mse.threshold[19]``: appended at the
+  end of a scan chain, it now drives 1.0's scan-out buffer
+  ``scan_out_buffer_0`` besides its 8 new loads, so it is a register on a
+  port path, held to the port registers' mean clock arrival, and its net
+  is held in the repair rounds (it reaches a cell of 1.0), so that
+  ``repair_design`` leaves its fanout of 9. The other chains' new tail
+  flops drive their scan outputs in the same way.
+- ``eco_split_576``: a split buffer of the routed stage on a reset net of
+  1.0, driving one flop of 1.0 (``bist_address[2]``) and eight new reset
+  tree buffers.
+- ``rst_n``: the cone of a new register holds a copy of the core reset's
+  test bypass, ``eco_14091`` (``sg13g2_nand2_1``, inputs ``scan_mode``
+  and the port net ``rst_n``), feeding ``eco_14092`` and on into the new
+  logic. The patched synthesis folded the bypass into that logic, so the
+  cone found no net of 1.0 to stop at and reached the port, ahead of
+  1.0's input buffer ``input1188``.
+
 What is left
 ============
 
@@ -406,10 +426,11 @@ What is left
 - The routed stage's faults that R21b's diagnosis shows and no repair
   round mends: a new flop and a split buffer over the fanout limit, the
   new threshold flops' clock arrivals (late by about 1 ns against the
-  port registers' mean), and ``rst_n`` without a port buffer. Each needs
-  its cause read in the routed stage's script and a new run of the whole
-  chain (about 6.5 hours on this machine: the routed stage, three func
-  rounds routed in full, the checks and the final stage).
+  port registers' mean), and ``rst_n`` without a port buffer, each with
+  the cause read above. Each needs a fix in the routed stage's script or
+  the cone copy, and a new run of the whole chain (about 6.5 hours on
+  this machine: the routed stage, three func rounds routed in full, the
+  checks and the final stage).
 - Each round routed in full moves 1.0's nets and clock nets again. A
   route from the kept global route of the nets a round leaves (tried in
   part above, no figure) would keep what the repair read.
