@@ -26,8 +26,10 @@ flops clocked about 1 ns after the port registers' mean), electrical
 (fanout 9 at two new cells, slews at two pins of 1.0 after routing, and
 ``rst_n`` without a port buffer) and goals (an error only). The clock,
 fanout and port-buffer faults come from the routed stage and need it run
-again. Sign-off with its record, the own checks and the hand-off views of
-1.1 have not run.
+again. A diagnostic sign-off of R21c passed slack, DRC, LVS, frozen
+placement and the goals, and failed only clocks and electrical, from
+those faults. Sign-off with its record, the own checks and the hand-off
+views of 1.1 have not run.
 
 Known limitations found while planning it:
 

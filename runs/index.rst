@@ -224,7 +224,7 @@ figures are estimates.
      - 2,543 cells added
    * - :doc:`r21_alarm_eco_rerun`
      - yotei_top (release 1.1 ECO)
-     - GDS of R21b and R21c; diagnostic sign-off of R21b (slack, clocks, electrical open); func setup met at R21c's extraction
+     - GDS of R21b and R21c; diagnostic sign-offs: R21b fails slack, clocks, electrical; R21c passes slack, fails clocks, electrical
      - 240dc71, 217d856, 2013dd3, c558c0b
      - -1.369 (routed stage extraction, slow); -3.887 (first func round routed incrementally); -0.756, -0.054 (R21b), +0.063 (R21c), each at its round's extraction, slow
      - -0.107 (R21b at sign-off)

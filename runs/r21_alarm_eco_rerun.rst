@@ -416,13 +416,37 @@ of the flow; not yet tried as a fix):
   cone found no net of 1.0 to stop at and reached the port, ahead of
   1.0's input buffer ``input1188``.
 
+Diagnostic sign-off of R21c
+===========================
+
+R21c's final database and GDS were judged by a whole run of the sign-off
+command in the functional power case, as a diagnosis (``-j 13``, not
+recorded, output in ``build/signoff/diag_r21c``). Slack passed, all 78
+items: setup, hold, recovery, removal and gating in every mode at every
+corner. So did frozen (no cell of 1.0 moved), equivalence, the register
+proof, bench, gate-level simulation, coverage, mutants, LVS, routing,
+grid, IR, power, DRC and the goals (2,545 cells added against at most
+2,700, none moved, 46 of 1.0's sized in place; 550.1 MS/s). The verdict::
+
+  SIGNOFF FAIL yotei_top_1_1-func (not signed off): 29 passed; failed: clocks, electrical, record; not applicable: rebuilt, faults
+
+The record check errs only because no row of the 1.1 top is recorded
+yet. Two checks failed, from the causes read above:
+
+- electrical: fanout 9 at ``g_mse[0].u_mse.threshold[19]`` and
+  ``eco_split_576``; slew at ``u_delay_line.g_macro[0].u_sram.u_macro/A_BIST_DIN[63]``
+  (0.738 ns against the macro's 0.595 ns at slow); capacitance at
+  ``place9900/X`` (304.4 fF against 300 fF), a buffer of 1.0 whose net the
+  full routes made longer; and ``rst_n`` without a port buffer.
+- clocks: the port registers' spread, 0.963 ns against 0.5 ns at slow in
+  func, from ``g_mse[0].u_mse.threshold[19]`` (4.852 ns against a mean of
+  3.889 ns).
+
 What is left
 ============
 
-- R21c (the third func round's layout, func setup +0.063 ns at its
-  extraction) went on to its final stage and GDS (22:59 UTC), and a whole
-  sign-off run of it in the functional power case started, as a diagnosis;
-  its result is not part of this record.
+- R21c passes slack at sign-off; its clocks and electrical failures come
+  from the routed stage and the full routes (above).
 - The routed stage's faults that R21b's diagnosis shows and no repair
   round mends: a new flop and a split buffer over the fanout limit, the
   new threshold flops' clock arrivals (late by about 1 ns against the

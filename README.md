@@ -70,9 +70,11 @@ mean), electrical (fanout 9 at a new flop and a new split buffer, slew at
 an SRAM BIST input and a gate enable of 1.0 after routing, and `rst_n`
 meeting logic with no buffer) and goals (an error only, as the function
 group was left out). The clock, fanout and port-buffer faults come from
-the routed stage, which no repair round changes. At the time of this
-README (commit of the R21 record) a whole diagnostic sign-off of R21c
-was running.
+the routed stage, which no repair round changes. A whole diagnostic
+sign-off of R21c (not recorded) passed 29 checks, slack among them (all
+78 items), with DRC, LVS, frozen placement and the goals (2,545 cells
+added, none moved), and failed only clocks and electrical, from those
+causes, and the record (no 1.1 row yet).
 
 Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
 `make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
@@ -155,9 +157,8 @@ checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
 R17's top. `signoff/pending` is empty.
 
-Also open: release 1.1 (see above): its top's closure (R21c meets func
-setup at its own extraction, +0.063 ns; R21b's diagnostic sign-off failed
-slack, clocks and electrical, the last two from the routed stage), its
+Also open: release 1.1 (see above): its top's closure (R21c passes slack
+at sign-off and fails clocks and electrical, from the routed stage), its
 sign-off in both power cases, own checks, hand-off views and worst-path
 table, and the rebuild of its chain from one commit.
 Since release 1.0, the flat-timing check names the clock tree's dummy
