@@ -456,8 +456,14 @@ What is left
   this machine: the routed stage, three func rounds routed in full, the
   checks and the final stage).
 - Each round routed in full moves 1.0's nets and clock nets again. A
-  route from the kept global route of the nets a round leaves (tried in
-  part above, no figure) would keep what the repair read.
+  trial of the third round (on R21b's database, 12 threads, outside the
+  flow) routed only the nets the repair touched, from an incremental
+  global route given 1.0's layer adjustments first: 1,501 violations at
+  the first iteration (5,854 without the adjustments) and 0 at the sixth,
+  about 30 minutes in all against 80, and its extraction reads func setup
+  +0.004 ns and hold +0.040 ns (the full route: +0.063 and +0.052 ns, from
+  the same repair reading of +0.212 ns). 1.0's nets keep their wires
+  there; which route the rounds take is still to be chosen.
 - Known weakness, not yet mended: ``buffer_slow_start_drivers`` marks a
   driver as done by its net's name, which a buffer put in changes.
 - The chain from one commit: R21's routed stage ran with 240dc71, the
