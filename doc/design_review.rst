@@ -356,7 +356,7 @@ MSE alarm and the interface's section MSE alarm.
        slack, clocks and electrical, equivalence with the patched
        synthesis (6 of 6 items) and the register proof against the
        patched RTL (6 of 6) passed, and 2,503 cells were added (goal at
-       most 2,700; 1,496 from the cones), none removed
+       most 1,496, missed), none removed
    * - E4
      - The final database is filled, so with every start cell locked no
        site is free for a new cell, and removing fill without a named

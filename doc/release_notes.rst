@@ -38,10 +38,12 @@ Known limitations found while planning it:
 - At W = 0 the sum is one squared error, so only perfect squares occur.
 - The ID register still reads 0x5954_0100. Firmware can tell 1.1 from 1.0
   only by the SLVERR that 1.0 answers at 0x038.
-- The plan's estimate of 400 to 700 added cells is corrected to 1,496
-  from the first synthesis of the patch (run R18), and to R20's measured
-  2,543 with its breakdown: 575 buffers take far new loads off 1.0's
-  nets, whose drivers may not be sized or moved.
+- The goal for cells added is 1,496, the plan's estimate of 400 to 700
+  corrected from the first synthesis of the patch (run R18). R21c added
+  2,545 cells, so the goal is missed. Beyond the cone copy, the routed
+  stage adds clock buffers, buffers that take new loads off 1.0's nets
+  (whose drivers may not be sized or moved), resizer buffers and antenna
+  diodes.
 
 Release 1.0
 ===========

@@ -17,18 +17,11 @@ gds = "build/yotei_top_1_1/6_final.gds"
 start = "build/yotei_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Cells added: the plan's 400 to 700 was corrected to 1,496 from the first
-# synthesis of the patch (cone cells and splices, run R18). Run R20's
-# routed ECO added 2,543 cells, 2,391 of them in sign-off's count, which
-# leaves antenna diodes out: those 1,496, 83 clock leaf and tree buffers, 575
-# buffers that take far new loads off 1.0's nets (1.0's drivers can be
-# neither sized nor moved), 237 resizer buffers and 152 antenna diodes. The
-# estimate is corrected to that breakdown with room for the repair of 1.0's
-# rerouted nets; it is a correction after measuring, not a figure the ECO
-# was built to meet.
+# Cells added: the plan's 400 to 700, corrected to 1,496 from the first
+# synthesis of the patch (the cone cells and splices of run R18)
 [[goal]]
 figure = "cells_added"
-max = 2700
+max = 1496
 
 [[goal]]
 figure = "cells_moved"

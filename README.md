@@ -64,7 +64,7 @@ b67bb94). So routed, the first round read -0.756 ns, a second -0.054 ns
 at its own extraction; each full route also lengthens some of 1.0's nets
 and clock nets anew. A diagnostic sign-off of R21b (not recorded) passed
 18 checks, frozen placement among them (no cell of 1.0 moved, 2,503 cells
-added against the goal of 2,700), and failed slack (-0.054 ns), clocks
+added against the goal of 1,496), and failed slack (-0.054 ns), clocks
 (two new threshold flops about 1 ns late against the port registers'
 mean), electrical (fanout 9 at a new flop and a new split buffer, slew at
 an SRAM BIST input and a gate enable of 1.0 after routing, and `rst_n`
@@ -77,11 +77,13 @@ added, none moved), and failed only clocks and electrical, from those
 causes, and the record (no 1.1 row yet).
 
 Until the ECO closes, `make signoff` stops at the 1.1 top's sign-off, and
-`make signoff-1.0` signs off release 1.0 as before. The plan's estimate of
-400 to 700 added cells was corrected to 1,496 from the first synthesis of
-the patch (R18) and again to R20's measured 2,543 with its breakdown
-(2,391 in sign-off's count, which leaves antenna diodes out;
-`signoff/yotei_top_1_1.toml`), with a goal of 2,700.
+`make signoff-1.0` signs off release 1.0 as before. The goal for cells
+added is the plan's estimate of 400 to 700, corrected to 1,496 from the
+first synthesis of the patch (R18). R21c added 2,545 cells, so the goal is
+missed, and the miss stands in `signoff/pending` with its cause: beyond
+the cone copy, the routed stage adds clock buffers, buffers that take new
+loads off 1.0's nets (whose drivers can be neither sized nor moved),
+resizer buffers and antenna diodes.
 
 ## Targets and results
 
@@ -155,7 +157,7 @@ its figure. The top's antenna check skips the wires to partition inputs,
 whose abstract has no gate area; an own check (`make
 checks-partition-antenna`, part of `make signoff`) gives each input the
 gate area it drives and finds the worst ratio at 61.5% of its limit on
-R17's top. `signoff/pending` is empty.
+R17's top. `signoff/pending` holds one row, the 1.1 ECO's cells-added miss.
 
 Also open: release 1.1 (see above): its top's closure (R21c passes slack
 at sign-off and fails clocks and electrical, from the routed stage), its
