@@ -173,9 +173,12 @@ registers, measured from the clock pin.
      -
      - 0.094 ns
 
-The specification holds the five groups within 0.3 ns of each other at
-both corners, which with the tester's 4 ns stagger keeps any two groups'
-edges at least 3.7 ns apart at their flops in shift.
+The specification's 0.3 ns bounds the groups' mean insertion delays, not
+the window over which each group's edge arrives at its flops. With the
+tester's 4 ns stagger, the windows of the two closest groups were 2.802 ns
+apart in shift at the slow corner and 3.498 ns at the fast corner (R16,
+R17). Against the required 2 ns, that leaves 0.80 ns at slow for skew
+between the tester's scan-clock pins.
 
 Port budgets
 ============
@@ -297,7 +300,8 @@ and runs the five scan clocks at 50 MHz with their rising edges 4 ns apart,
 12 and 16 ns. With ``scan_mode`` high every reset synchronizer is bypassed
 by its raw pin, so a reset pin that moves during a test clears its domain.
 No chain crosses a group, and the paths between groups carry nothing in
-shift, so the stagger needs no rule beyond the spread in section Clocks.
+shift, so the stagger needs no rule beyond the gaps and the pin-skew margin
+given in section Clocks.
 
 The scan ports are timed against registers of their own group at the top,
 which for ``scan_in[8]`` to ``[39]`` are the head flops. Let T be the time
@@ -340,15 +344,18 @@ instruction register and stays in Run-Test/Idle. The request is high while
 the port is there, and the core takes it once no register access is
 arriving or outstanding and the channel is idle. The core takes a request
 only after it has seen the previous one low, so staying in Run-Test/Idle
-never restarts a run. The final-netlist test stays there for four tck
-cycles, then shifts MBIST_STATUS and reads its word until DONE is set.
+never restarts a run. A port request held while MBIST is busy, for
+example with a run started from the register port, is taken when that run
+ends, so a second run follows. The final-netlist test stays there for four
+tck cycles, then shifts MBIST_STATUS and reads its word until DONE is set.
 
 A run takes 2,568 clk cycles (18.7 us) from the accepted start to DONE
 (Yotei-RDC specification, section Test access port and MBIST). In the
 final-netlist test on the netlists of run R16, all 14 SRAMs passed from
-both start sources, each partition ran 2,571 clk cycles from its
-``mbist_start`` to its ``mbist_done``, and DONE was read 2,578 clk cycles
-after the register start and 2,888 after the port start, polling included.
+both start sources. In each partition the first clk cycle with
+``mbist_done`` high came 2,571 cycles after the cycle in which
+``mbist_start`` was high. DONE was read 2,578 clk cycles after the
+register start and 2,888 after the port start, polling included.
 A run cut short by scan mode ends with FAIL and fail map 0x3F, and the next
 run passes (bench run ``mbist``, run R04).
 

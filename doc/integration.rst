@@ -15,6 +15,12 @@ fastest track's symbol rate. The interpolator only ever skips a slot, so a
 track whose symbols come faster than its samples cannot be followed. A
 track 0.5% slower than the sample rate loses one valid output in 200.
 
+KP_SHIFT 3 with KI_SHIFT 8 (register LOOP) pulls in that offset. On a
+channel of amplitude 40 with a PW50 of two symbols, a track 0.5% slow is
+pulled in and then skips about one output in 200. With weaker gains, such
+as KP_SHIFT 8 with KI_SHIFT 12, a track can settle with p on its floor of
+-0.5 sample and stay there until the channel is enabled again.
+
 A group with ``smp_valid`` low is an empty slot and costs nothing but its
 own time. The detectors must take one 12-bit lane from each partition every
 cycle and use bit 11 as valid, since skipped slots and gaps leave valid low.

@@ -258,7 +258,9 @@ bank has no other request.
      - 4..0
    * - 0x1000 + {track[1:0], bin[5:0], tap[3:0]}
      - weight
-     - 11..0; tap 0 to 4 is row 0, 5 to 9 row 1, 10 to 15 read 0 and ignore writes
+     - 11..0. Tap i is weight i of the coefficient word, so row 0 is at
+       taps 0 to TAPS - 1 and row 1 at TAPS to 2 x TAPS - 1. The other taps
+       read 0 and ignore writes.
 
 A weight write changes only that weight, through the macro's bit mask.
 
@@ -266,7 +268,8 @@ Registers
 =========
 
 The AXI4-Lite port has a 12-bit byte address and 32-bit registers on
-4-byte boundaries. Every accepted transfer gets exactly one response.
+4-byte boundaries. Address bits 1..0 are ignored, so a write to 0x013
+writes TARGET. Every accepted transfer gets exactly one response.
 Unmapped addresses, writes to read-only registers and refused writes answer
 SLVERR and change nothing. Unused bits read 0.
 
@@ -350,14 +353,18 @@ The channel is idle when ENABLE is low, every partition reports
 ``cfg_drained``, and the delay line has finished its last group. The delay
 line's quiet flag is registered in the register file, so IDLE rises one
 clk cycle after the line falls quiet; it never reads high while the line
-is busy, since nothing starts the line while ENABLE is low. The
-following are refused with SLVERR and change nothing:
+is busy, since nothing starts the line while ENABLE is low. DRAINED
+(STATUS bit 1) is high when every partition reports ``cfg_drained``.
+FILLED (STATUS bit 2) is high once D + 1 groups have been written since
+ENABLE rose, so that groups are forwarded to the partitions, and is 0
+while ENABLE is low. The following are refused with SLVERR and change
+nothing:
 
 * a write of DELAY, or of CTRL that changes LEAD_ROW, while the channel is
   not idle or MBIST is busy;
 * a write of CTRL that sets ENABLE while MBIST is busy;
 * a read or write of WIN_DATA while the channel is not idle or MBIST is
-  busy, or with a tap above 9 (2 x TAPS - 1);
+  busy, or with a tap above 2 x TAPS - 1;
 * a write of MBIST_CTRL.START while the channel is not idle or MBIST is
   busy.
 

@@ -102,7 +102,9 @@ The top registers ``servo_pos`` whenever ``servo_valid`` is high. At the
 first cycle of each group the held position is taken as that group's
 position, so a position accepted in any cycle before the group's phase-0
 cycle at the ports applies to that group, and one accepted in the phase-0
-cycle or later applies to the next group. The bin of track t for a group is
+cycle or later applies to the next group. After ``rst_n`` the held
+position is 0 until the first ``servo_valid``. The bin of track t for a
+group is
 
     s = servo_pos + CAL[t]          (servo_pos unsigned 16-bit, CAL signed 16-bit, s signed 18-bit)
 
@@ -501,7 +503,9 @@ The clk side takes a new request from the test access port only after it
 has seen the previous one low, so a request held through an ``rst_n`` pulse
 does not restart MBIST. A request from the test access port is accepted only
 in a cycle in which no register access is arriving or outstanding and the
-channel is idle, and busy is set in that same cycle.
+channel is idle, and busy is set in that same cycle. A port request held
+while MBIST is busy is taken in the first such cycle after the run ends,
+so a second run follows.
 
 Floorplan
 =========
