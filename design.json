@@ -97,17 +97,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=converge",
-      "+test=offsets",
-      "+test=delays",
-      "+test=gaps",
-      "+test=rowswap",
-      "+test=resets",
-      "+test=window",
-      "+test=mbist",
+      "+test=converge +also=rowswitch",
+      "+test=offsets +alarm=wide +limit=65535",
+      "+test=delays +alarm=thresholds",
+      "+test=gaps +alarm=wide +limit=1",
+      "+test=rowswap +alarm=edges",
+      "+test=resets +alarm=resets",
+      "+test=window +also=axi_reset",
+      "+test=mbist +also=oddgaps",
       "+test=shift",
-      "+test=tap",
-      "+test=arbitration"
+      "+test=tap +alarm=wide +limit=96",
+      "+test=arbitration +also=core_reset_port"
     ],
     "timescale": "1ns/1ps"
   },

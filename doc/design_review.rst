@@ -7,8 +7,10 @@ plan alone, found thirteen faults (R1 to R13). Each finding below is
 a case that failed on the plan as first written, the fix now in the
 specification, and the test or run that covers it. A second reading of the
 plan (S1 to S5) found five more cases, which were fixed in the specification
-before the RTL was written. The state column gives the final runs of
-release 1.0 (R16, and R17, which rebuilt R16's databases exactly).
+before the RTL was written. The state column gives each finding as judged
+on the final runs of release 1.0 (R16, and R17, which rebuilt R16's
+databases exactly). Release 2.0 is laid out anew at both levels, and its
+sign-off is pending.
 
 .. list-table::
    :header-rows: 1
@@ -288,15 +290,18 @@ a cause behind a sign-off miss.
        capture ECO stage, aclk flops 0.17 ns after the clk flops at slow,
        port skew 0.293 ns at sign-off (runs R16 and R17)
 
-Release 1.1
-===========
+MSE alarm
+=========
 
-The MSE alarm of release 1.1 changes the register map and is made as an
-ECO on release 1.0's top, so it had the same review before design work,
-from the requirements, the plan with the change and the released design.
-Each finding below was checked against the released RTL and documents and
-fixed in the plan, which is now the specification's section Release 1.1:
-MSE alarm and the interface's section MSE alarm.
+The MSE alarm changes the register map. It was planned as a functional ECO
+on release 1.0's top, so it had the same review before design work, from
+the requirements, the plan with the change and the released design. Each
+finding below was checked against the released RTL and documents and fixed
+in the plan, which is now the specification's section MSE alarm and the
+interface's section MSE alarm. Release 2.0 contains the alarm in its RTL
+and is laid out anew at both levels, so the findings on the ECO method no
+longer apply. The ECO's scripts and patches stay in the tree outside the
+build.
 
 .. list-table::
    :header-rows: 1
@@ -317,14 +322,15 @@ MSE alarm and the interface's section MSE alarm.
      - serious
      - MSE_LIMIT is a 16-bit mean square error per sample, L. A bit sets
        when floor(S / 2^W) > L, with the threshold L x 2^W + 2^W - 1
-       formed once in the register file. The write path and the unread
-       upper data pins stay as in release 1.0.
-     - bench: thresholds at W = 0, 10 and 15 with L at 1, 96 and 65,535,
-       a window just above the threshold and one at it; a write of bits
-       above 15, which read back 0. No sum can pass the threshold at
-       L = 65,535, so those cases check that the bit stays clear.
-     - bench passes on the patched RTL (22 of 22 items); the ECO top is
-       built but not signed off (R21)
+       formed once in the register file. The write path stays 16 bits,
+       and the upper data pins stay unread.
+     - bench alarm phases ``thresholds`` (W = 0 and 10) and ``wide``
+       (W = 15), with L at 1, 96 and 65,535, a window just above the
+       threshold and one at it; a write of bits above 15, which read back
+       0. No sum can pass the threshold at L = 65,535, so those cases
+       check that the bit stays clear.
+     - covered by the bench phases ``thresholds`` and ``wide`` on release
+       2.0's RTL; release 2.0 sign-off pending
    * - E2
      - The interface's rule for a write and a read in the same cycle
        (write first, the read returns the written value) is wrong for a
@@ -335,28 +341,30 @@ MSE alarm and the interface's section MSE alarm.
      - The read returns the register after the write: cleared bits read 0
        unless a publish set them again (set wins), stated in the
        interface.
-     - bench: a write and a read of MSE_ALARM in the same cycle, with and
-       without a publish on the write's edge.
-     - bench passes on the patched RTL; the ECO top is built but not
-       signed off (R21)
+     - bench alarm phase ``edges``: a write and a read of MSE_ALARM in the
+       same cycle, with and without a publish on the write's edge.
+     - covered by the bench phase ``edges`` on release 2.0's RTL; release
+       2.0 sign-off pending
    * - E3
      - New arms in the read multiplexer change the next state of every
        read-data bit, so copying the changed cones would replace the whole
        16-to-1 multiplexer over 496 MSE and 256 CAL bits, with its
        single-cycle path: several times the planned patch.
      - moderate
-     - The RTL patch keeps release 1.0's read multiplexer and ORs the new
-       read data into the read-data register's input after it, decoded
-       from the address. Release 1.0 reads 0 at both new addresses and in
-       STATUS bit 4.
+     - The RTL keeps the read multiplexer over the other registers and
+       ORs the alarm's read data into the read-data register's input
+       after it, decoded from the address. The multiplexer reads 0 at
+       both new addresses and in STATUS bit 4.
      - sign-off's frozen figures (cells added and removed, nets routed
        again) against the estimate; equivalence of the ECO's netlist with
-       the patched synthesis and with the patched RTL.
-     - open: on R21b, a diagnostic sign-off of the ECO top that fails
-       slack, clocks and electrical, equivalence with the patched
-       synthesis (6 of 6 items) and the register proof against the
-       patched RTL (6 of 6) passed, and 2,503 cells were added (goal at
-       most 1,496, missed), none removed
+       the patched synthesis and with the patched RTL. Bench: reads of
+       MSE_LIMIT, MSE_ALARM and STATUS in the register map (run
+       ``window``) and in every alarm phase.
+     - the read data is covered by the bench runs named there on release
+       2.0's RTL. The frozen figures no longer apply: release 2.0 is laid
+       out anew from the RTL with the alarm, and the ECO stays in the tree
+       outside the build. Equivalence of release 2.0's netlists with its
+       RTL: release 2.0 sign-off pending
    * - E4
      - The final database is filled, so with every start cell locked no
        site is free for a new cell, and removing fill without a named
@@ -367,8 +375,5 @@ MSE alarm and the interface's section MSE alarm.
        its reason.
      - the ECO's frozen placement item: no start cell moved, and removals
        only in those two classes.
-     - passed on R21b's diagnostic sign-off (frozen, 5 of 5 items: no
-       cell of 1.0 moved, 1.0's cells locked through the antenna
-       repairs); the fill needed no exception and no gate was swept. R21b
-       fails other checks, so the item stands again on the signed-off
-       layout
+     - no longer applies: release 2.0 is laid out anew from the RTL with
+       the alarm, and the ECO stays in the tree outside the build

@@ -377,7 +377,7 @@ Every read-write register resets to 0 on ``rst_n``. MBIST_CTRL reads 0.
 MSE_ALARM is write-one-to-clear: a 1 in bit t of the written data clears
 bit t, and a 0 leaves it as it is.
 
-MSE_LIMIT, MSE_ALARM and STATUS bit 4 are new in release 1.1. Release 1.0
+MSE_LIMIT, MSE_ALARM and STATUS bit 4 are new in release 2.0. Release 1.0
 answers every read and write at 0x038 and 0x03C with SLVERR and reads 0 in
 STATUS bit 4, so firmware can tell the two releases apart by a read of
 MSE_LIMIT.
@@ -406,7 +406,7 @@ zero (L = MSE_LIMIT, W = MSE_WINDOW). The comparison is made on the clk
 edge after the publish, and the bit is set on that edge. Every published
 sum is compared exactly once. STATUS.ALARM is high while any bit of
 MSE_ALARM is set. With L at 0 no bit is set. The Yotei-RDC specification
-(section Release 1.1: MSE alarm) gives worked thresholds.
+(section MSE alarm) gives worked thresholds.
 
 Only ``s_axi_wdata[15:0]`` reach the register file. A write of bits 31..16
 of MSE_LIMIT is therefore ignored, and those bits read 0, as do bits 31..16

@@ -80,8 +80,11 @@ valid group g (counted from 0 after the channel is enabled or D changes)
 pairs its trailing samples with the leading samples of valid group g - D.
 Group g is forwarded to the partitions only if g >= D, that is once D + 1
 valid groups, the current one included, have been written. Earlier groups
-are dropped (``in_valid`` low). Stale words from an earlier D, row choice
-or enable are therefore never used.
+are dropped (``in_valid`` low). A group is taken only if ENABLE was already
+high in its phase-0 cycle at the ports, because the CTRL write that sets
+ENABLE may change LEAD_ROW on the same edge, and a group whose first phases
+were split by the old row must not be used. Stale words from an earlier D,
+row choice or enable are therefore never used.
 
 Frames and lanes
 ----------------
@@ -122,9 +125,12 @@ arrive in the order A0 A1 A2 A3 B0 B1 B2 B3 (letter for the group, digit for
 the local track), consecutive unless a gap lies between the groups. The
 reorder buffer hands them to the datapath as pairs in the order A0 B0 A1 B1
 A2 B2 A3 B3, one sample a cycle, eight consecutive slots. Slot 2t is track
-t's sample A and slot 2t + 1 its sample B. A frame is dispatched after its
-B3 has arrived, and the next frame is dispatched eight or more cycles later,
-always an even number of cycles later, because groups are four cycles long.
+t's sample A and slot 2t + 1 its sample B. A frame is dispatched in the
+cycle after its B3 arrives, so frames start eight or more cycles apart. A
+group can start on any cycle, so that spacing can be odd. A frame that would
+start an odd number of cycles after the previous one, 13 or fewer, waits one
+cycle, so a frame whose write-backs are still due (section Coefficient loop
+schedule) is always an even number of cycles ahead of the next.
 
 The datapath applies, for each slot, the interpolator, the FIR of each
 reader, the combiner and the slicer. Once a pair it updates the timing loop
@@ -310,7 +316,10 @@ the one after that, with one multiplier array for each reader. The pair's
 gradient is registered at R+6 and the word written back at edge R+7, to
 the address that was read. The track's next read is at R+8 or later. Reads
 fall on even slots and writes on odd slots, so the single-port bank is busy
-every cycle of a frame and never has two requests at once. The latency from read to
+every cycle of a frame and never has two requests at once. The last
+write-back of a frame falls 13 cycles after its first slot, and the next
+frame starts an even number of cycles after it until then, so its reads
+keep to the free slots. The latency from read to
 write is the same for every track.
 
 .. list-table::
@@ -380,8 +389,124 @@ the partition does and adds e^2 to the accumulator of its track. After 2^W
 valid samples of a track (W = ``MSE_WINDOW``, 0 to 15) the sum is published
 in ``MSE[t]`` and the accumulator restarts. Accumulators and counts clear
 when the channel is enabled. Published values hold until replaced.
-Release 1.1 adds an alarm on the published sums (section Release 1.1: MSE
-alarm).
+A limit on the published sums raises an alarm (section MSE alarm).
+
+MSE alarm
+=========
+
+The monitors publish each track's error sum in ``MSE[t]``. So that
+firmware can learn that a track's equalization has degraded without
+polling sixteen registers, the top compares every published sum with a
+limit and keeps a sticky bit for each track. One read of STATUS tells
+firmware that some track went over, and one read of MSE_ALARM which. The
+alarm is wholly in the top, and the partitions have no part in it.
+
+Registers
+---------
+
+The alarm has two registers and one STATUS bit. Their access rules, and
+every case in which requests meet on them, are in the interface
+description (Yotei-RDC interface, section MSE alarm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+   * - 0x038
+     - MSE_LIMIT
+     - RW
+     - 15..0 L, mean square error per sample, reset 0
+   * - 0x03C
+     - MSE_ALARM
+     - RW1C
+     - 15..0, bit t for track t (the track of ``MSE[t]``)
+   * - 0x00C
+     - STATUS
+     - RO
+     - 4 ALARM, the OR of MSE_ALARM
+
+Bit t of MSE_ALARM belongs to the track published in ``MSE[t]``, which
+arrives on detector-bus lane t mod 4 with local track tag t / 4 (rounded
+down). It is set when that track publishes a sum S with floor(S / 2^W) > L
+while L is not zero, W being ``MSE_WINDOW``. In integers this is
+
+    S > L x 2^W + 2^W - 1
+
+so the threshold is L shifted up by W with the W bits below it all ones,
+at most 31 bits. With L at 0, the reset value, no bit is ever set. A set
+bit stays set until firmware writes a 1 to it or ``rst_n`` clears it.
+
+We keep the limit as a mean per sample, so that one value of L holds at
+every window. It also fits the register port's 16-bit write path, in
+which the slave takes ``s_axi_wdata[15:0]`` only and ``s_axi_wdata[31:16]``
+stay unread. A limit on the sum itself would need up to 30 bits at W = 15,
+which that path cannot carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - L
+     - threshold L x 2^W + 2^W - 1
+     - the bit sets from
+   * - 10
+     - 96
+     - 99,327
+     - S = 99,328, a mean of 97 over 1,024 samples
+   * - 0
+     - 96
+     - 96
+     - S = 97. The sum is one squared error, so the first that sets it is
+       100 (e = 10 or -10), and an error of 9 or -9 (81) does not
+   * - 15
+     - 65,535
+     - 2,147,483,647 (2^31 - 1)
+     - never, since no 31-bit sum exceeds it
+
+A squared error is at most 128^2 = 16,384 (y = -128 with TARGET 0), so a
+sum is at most 16,384 x 2^W, which is 536,870,912 at W = 15. A limit of
+16,384 or more therefore never sets a bit at any window, and 16,383 sets
+one only on a window in which every error is -128.
+
+Logic
+-----
+
+The comparison runs in the cycle after the publish, so the alarm adds
+nothing to the accumulate and publish path, which is the monitor's longest.
+Each track has a publish flag, which is high for the one cycle after its
+sum was published. A lane carries one sample a cycle, so at most one of its
+four flags is high, and it selects that track's ``published`` register
+into the lane's one 31-bit comparator. The comparator's result with L not
+zero sets the track's sticky flop on the next edge. Every published sum is
+therefore compared exactly once, at the edge after its publish.
+
+The threshold is formed once, in the register file, and held in a 31-bit
+register. That register is loaded on the edge that writes MSE_LIMIT or
+MSE_WINDOW, from the written value and the other register, so it always
+matches the two registers. A comparison at edge E thus uses L and W as they
+stood before E, and a write on edge E applies from the next comparison.
+
+The alarm's state is a publish flag a track, the 16 sticky flops of
+MSE_ALARM, the 16-bit MSE_LIMIT and the 31-bit threshold register, 79
+flops in all. Most of its logic is each lane's 31-bit select of the
+published sum and its 31-bit comparator. The
+flops are on the top group's eight scan chains with the rest of the top's
+flops.
+
+Read data
+---------
+
+The register file's read multiplexer covers the other registers and gives
+0 at 0x038 and 0x03C and in STATUS bit 4. The alarm's read data
+(MSE_LIMIT, MSE_ALARM and STATUS bit 4, decoded from the address) is ORed
+into the read-data register's input after it. The address decode in front
+of the multiplexer answers 0x038 and 0x03C with an error, and the alarm's
+own decode clears that error at those two addresses only. The alarm thereby
+adds no arm to the 16-to-1 multiplexer over 496 MSE and 256 CAL bits and
+nothing to its single-cycle path.
 
 Clocks, resets and modes
 ========================
@@ -417,10 +542,17 @@ capture.
 
 Every internal reset is asserted and released synchronously to its clock by
 a two-flop synchronizer, so that the flops of a domain never clear at
-different times around an edge. The first stage of the core-reset
-synchronizer blocks new coefficient-window, configuration and MBIST
-requests and holds the macro enables low one cycle before the core reset
-takes effect, so no macro sees an access that a reset cuts short.
+different times around an edge. The core reset follows its synchronizer
+through two more flops, so with f the first clk edge that samples rst_n
+low and r the first that samples it high again, the core reset acts at
+edge f + 3 and ends at edge r + 3. The first of the two flops blocks new
+coefficient-window,
+configuration and MBIST requests and holds the macro enables low one cycle
+before the core reset takes effect, so no macro sees an access that a reset
+cuts short. The AXI slave is reset by its synchronizer's output directly.
+Because clk and aclk are synchronous, the slave takes the core reset's
+state from the core-reset synchronizer's output and the flop after it, with
+no synchronizer of its own.
 ``rst_n`` must be held low for at least four clk cycles, and ``aresetn``
 for at least two aclk cycles.
 
@@ -434,9 +566,10 @@ for at least two aclk cycles.
      - clk
      - Clears the channel, the register file, the MBIST controller and the
        partitions. The coefficient and delay-line contents are kept. The AXI
-       slave sees the core reset through an aclk synchronizer, holds its
-       ready outputs low while it lasts, and answers a transfer caught
-       under it with SLVERR.
+       slave raises a ready output only when the core will stay out of
+       reset for the next two clk cycles, so its ready outputs are low from
+       the edge at which the core reset acts until the reset ends, and it
+       answers a transfer caught under it with SLVERR.
    * - ``aresetn``
      - aclk
      - Clears the AXI slave and drops any handshake in progress, with
@@ -645,153 +778,3 @@ the half period that each side of a partition port has (3.636 ns in func
 and mbist), about a tenth of it, and every port path meets setup and hold
 with it at sign-off (R17). This explains the figures only, and nothing in
 the design changes for it.
-
-Release 1.1: MSE alarm
-======================
-
-Release 1.0 publishes each track's error sum in ``MSE[t]``, so firmware
-that wants to know whether a track's equalization has degraded has to
-poll sixteen registers. Release 1.1 compares every published sum with a
-limit and keeps a sticky bit for each track, so one read of STATUS tells
-firmware that some track went over, and one read of MSE_ALARM which. The
-partitions do not change. Their RTL, databases, views and sign-off stay
-those of release 1.0.
-
-Registers
----------
-
-Two registers and one STATUS bit are added. Their access rules, and every
-case in which requests meet on them, are in the interface description
-(Yotei-RDC interface, section MSE alarm).
-
-.. list-table::
-   :header-rows: 1
-
-   * - offset
-     - name
-     - access
-     - bits
-   * - 0x038
-     - MSE_LIMIT
-     - RW
-     - 15..0 L, mean square error per sample, reset 0
-   * - 0x03C
-     - MSE_ALARM
-     - RW1C
-     - 15..0, bit t for track t (the track of ``MSE[t]``)
-   * - 0x00C
-     - STATUS
-     - RO
-     - 4 ALARM, the OR of MSE_ALARM
-
-Bit t of MSE_ALARM belongs to the track published in ``MSE[t]``, which
-arrives on detector-bus lane t mod 4 with local track tag t / 4 (rounded
-down). It is set when that track publishes a sum S with floor(S / 2^W) > L
-while L is not zero, W being ``MSE_WINDOW``. In integers this is
-
-    S > L x 2^W + 2^W - 1
-
-so the threshold is L shifted up by W with the W bits below it all ones,
-at most 31 bits. With L at 0, the reset value, no bit is ever set. A set
-bit stays set until firmware writes a 1 to it or ``rst_n`` clears it.
-
-We keep the limit as a mean per sample, so that one value of L holds at
-every window. It also fits the 16-bit write path of release 1.0, in which
-the slave takes ``s_axi_wdata[15:0]`` only and ``s_axi_wdata[31:16]`` stay
-unread. A limit on the sum itself would need up to 30 bits at W = 15,
-which that path cannot carry.
-
-.. list-table::
-   :header-rows: 1
-
-   * - W
-     - L
-     - threshold L x 2^W + 2^W - 1
-     - the bit sets from
-   * - 10
-     - 96
-     - 99,327
-     - S = 99,328, a mean of 97 over 1,024 samples
-   * - 0
-     - 96
-     - 96
-     - S = 97. The sum is one squared error, so the first that sets it is
-       100 (e = 10 or -10), and an error of 9 or -9 (81) does not
-   * - 15
-     - 65,535
-     - 2,147,483,647 (2^31 - 1)
-     - never, since no 31-bit sum exceeds it
-
-A squared error is at most 128^2 = 16,384 (y = -128 with TARGET 0), so a
-sum is at most 16,384 x 2^W, which is 536,870,912 at W = 15. A limit of
-16,384 or more therefore never sets a bit at any window, and 16,383 sets
-one only on a window in which every error is -128.
-
-Logic
------
-
-The comparison runs in the cycle after the publish, so the alarm adds
-nothing to the accumulate and publish path, which is the monitor's longest.
-Each track has a publish flag, which is high for the one cycle after its
-sum was published. A lane carries one sample a cycle, so at most one of its
-four flags is high, and it selects that track's ``published`` register
-into the lane's one 31-bit comparator. The comparator's result with L not
-zero sets the track's sticky flop on the next edge. Every published sum is
-therefore compared exactly once, at the edge after its publish.
-
-The threshold is formed once, in the register file, and held in a 31-bit
-register. That register is loaded on the edge that writes MSE_LIMIT or
-MSE_WINDOW, from the written value and the other register, so it always
-matches the two registers. A comparison at edge E thus uses L and W as they
-stood before E, and a write on edge E applies from the next comparison.
-
-The new state is one 31-bit comparator a lane, a publish flag a track, the
-16 sticky flops of MSE_ALARM, the 16-bit MSE_LIMIT and the threshold
-register. We estimate it by hand at 50 to 80 registers and 400 to 700
-cells, against 10,913 of the top's own cells (R01). Sign-off of the ECO
-gives the real figures.
-
-Read data
----------
-
-The read multiplexer of release 1.0 is kept as it is. In release 1.0 it
-gives 0 at 0x038 and 0x03C and in STATUS bit 4, so the new read data
-(MSE_LIMIT, MSE_ALARM and STATUS bit 4, decoded from the address) is ORed
-into the read-data register's input after it. The error response changes
-only at the two new addresses. Written as new arms of the multiplexer, the
-patch would change the next state of every read-data bit, and the ECO would
-have to replace the whole 16-to-1 multiplexer over 496 MSE and 256 CAL
-bits, together with its single-cycle path, which is several times the
-planned patch.
-
-The ECO
--------
-
-Release 1.1 is made as a functional ECO on the top's final database of
-release 1.0. The RTL, bench and scripts of release 1.0 stay as they are,
-so that ``make`` still rebuilds release 1.0 exactly. The changes to the
-RTL and to the bench are a patch in ``eco/``, which make applies to a copy.
-
-The ECO is a scripted stage on that final database. The patched copy is
-synthesized with the top's synthesis script. The fan-in cones of the new
-and changed registers are copied into the database, and the gates that are
-left without a load are swept. The database is filled, so the filler and
-decap cells are removed first and every other cell of the start is
-locked. Only the new cells are placed, in the logic column next to their
-fan-in, and fill is put back after them.
-
-The new flops are scan flops. They are appended to the top group's eight
-chains, which stay eight and none over 500 flops, and hang on the existing
-leaf nets of the clock tree. Where a leaf would pass its fanout limit of 8,
-a new leaf buffer takes part of its load. The touched nets are routed
-again, and setup and hold are repaired on the changed cones in each mode.
-Extraction and GDS follow as in release 1.0.
-
-The ECO has its own sign-off configuration with the same locked limits and
-a frozen table whose start is the final top database of release 1.0. It
-keeps at least the ports, pins, pin order, outline and placement. The only
-placement exceptions are the fill and the swept gates, each named by
-pattern with its reason. The partitions enter as in release 1.0, with
-their views and power of that release. The cells added, removed and
-resized and the nets routed again are read from sign-off's frozen figures
-and set against the estimate above.

@@ -2,25 +2,15 @@
 
 HANDOFF_RUN ?= unrecorded
 
-# Releases
-# Release 1.1 hands off the top with the MSE alarm ECO and release 1.0's
-# partition, whose views keep their names. Release 1.0's views keep their
-# folders, and make handoff-1.0 writes them again.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_FOLDER_1.0 := build/handoff
-HANDOFF_FOLDER_1.1 := build/handoff_1_1
-HANDOFF_TOP_BUILD_1.0 := $(TOP_BUILD)
-HANDOFF_TOP_BUILD_1.1 := $(ALARM)
-ifeq ($(HANDOFF_FOLDER_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), which is neither 1.0 nor 1.1)
-endif
-HANDOFF ?= $(HANDOFF_FOLDER_$(HANDOFF_RELEASE))
+# Release
+HANDOFF_RELEASE ?= 2.0
+HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
 
 # The run's folders. The partition's abstract and timing views are those
 # the top was built with.
 HANDOFF_EQ_BUILD ?= $(EQ)
-HANDOFF_TOP_BUILD ?= $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_EQ_VIEWS ?= $(TOP_EQ)
 
 HANDOFF_THREADS ?= 3
@@ -50,12 +40,10 @@ HANDOFF_SDC_NAMES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v _scan.json \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_SDC_NAMES:%=_%.sdc))
 
-.PHONY: handoff handoff-eq handoff-top handoff-1.0 handoff-sdc-check-1.0
+.PHONY: handoff handoff-eq handoff-top
 handoff: handoff-eq handoff-top
 handoff-eq: $(HANDOFF_EQ)/MANIFEST.json
 handoff-top: $(HANDOFF_TOP)/MANIFEST.json
-handoff-1.0 handoff-sdc-check-1.0:
-	$(MAKE) $(@:-1.0=) HANDOFF_RELEASE=1.0
 
 $(HANDOFF_EQ) $(HANDOFF_TOP) $(HANDOFF_WORK)/yotei_eq $(HANDOFF_WORK)/yotei_top:
 	mkdir -p $@

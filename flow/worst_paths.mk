@@ -1,19 +1,20 @@
 # Worst setup and hold paths at sign-off
-# Each release gets one table from its signoff output folders. Release 1.1
-# keeps release 1.0's partition and its sign-off, so both read the same
-# partition runs. Each chosen path is timed again in OpenSTA, one session for
-# each run, mode and corner, WORST_PATHS_JOBS at a time (about 3 minutes at 2).
+# One table from the signoff output folders of both levels. Each chosen path
+# is timed again in OpenSTA, one session for each run, mode and corner,
+# WORST_PATHS_JOBS at a time (about 3 minutes at 2).
 WORST_PATHS := build/worst_paths
 WORST_PATHS_JOBS ?= 2
-WORST_PATHS_RUNS_1.0 := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top-func yotei_top-shift)
-WORST_PATHS_RUNS_1.1 := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top_1_1-func yotei_top_1_1-shift)
+WORST_PATHS_RELEASE := 2.0
+WORST_PATHS_RUNS := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top-func yotei_top-shift)
 
-# The tables committed with the run records are copies of these.
-.PHONY: worst-paths-1.0 worst-paths-1.1
-worst-paths-1.0 worst-paths-1.1: worst-paths-%:
-	python3 flow/scripts/worst_paths.py --jobs $(WORST_PATHS_JOBS) --title "Release $* worst paths at sign-off" \
-	  --out $(WORST_PATHS)/release_$(subst .,_,$*).rst $(WORST_PATHS_RUNS_$*)
-	cp $(WORST_PATHS)/release_$(subst .,_,$*).rst runs/worst_paths_$(subst .,_,$*).rst
+# The table committed with the run records is a copy of this one.
+.PHONY: worst-paths
+worst-paths:
+	python3 flow/scripts/worst_paths.py --jobs $(WORST_PATHS_JOBS) \
+	  --title "Release $(WORST_PATHS_RELEASE) worst paths at sign-off" \
+	  --out $(WORST_PATHS)/release_$(subst .,_,$(WORST_PATHS_RELEASE)).rst $(WORST_PATHS_RUNS)
+	cp $(WORST_PATHS)/release_$(subst .,_,$(WORST_PATHS_RELEASE)).rst \
+	  runs/worst_paths_$(subst .,_,$(WORST_PATHS_RELEASE)).rst
 
 # Self-tests on spoiled copies of the partition's functional run
 # The moved arrival needs the OpenSTA sessions, so it times func alone.

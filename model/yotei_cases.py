@@ -1,11 +1,12 @@
 """Cases of the top-level testbench, built on the reference model."""
 
+import math
 import os
 
 from yotei_model import (CTRL_ADAPT_EN, CTRL_ENABLE, CTRL_LEAD_ROW, CTRL_LOOP_EN, DRAIN_CYCLES, ONE,
                          REG_BIN_SHIFT, REG_CAL, REG_CTRL, REG_DELAY, REG_ID, REG_LMS_SHIFT, REG_LOOP,
-                         REG_MSE, REG_MSE_WINDOW, REG_TARGET, REG_WIN_ADDR, REG_WIN_DATA, TAPS,
-                         Script, clamp, write_lines)
+                         REG_MSE, REG_MSE_ALARM, REG_MSE_LIMIT, REG_MSE_WINDOW, REG_TARGET, REG_WIN_ADDR,
+                         REG_WIN_DATA, OP_STREAM, TAPS, Script, bus_word, clamp, write_lines)
 from yotei_channel import Random, Track, equalizer
 
 TARGET = 64
@@ -489,6 +490,156 @@ def skips():
     return script
 
 
+# Row switch
+# Every track sits in bin 0, where row 0 tap 0 is 1.0, or in bin 1, where
+# row 1 tap 0 is 1.0, and every other weight is 0. With both loops off p
+# stays 0, so each output is the weighted row's sample from three groups
+# earlier. Row-0 samples are positive and row-1 samples negative, so a
+# sample split by the old row choice comes out with the wrong sign. At
+# D > 0 a split group reaches the partitions only through its stored
+# leading row, so those sessions use bin 1.
+
+SWITCH_LEAD = 40
+SWITCH_SETTLE = 24
+SWITCH_FRAMES = 4
+SWITCH_SESSIONS = ((0, 0, range(16, 40)), (3, 0x8000, range(24, 36)))
+
+# Script command: a write served during the next stream, presented in the
+# stream cycle that the stream command gives in its address field
+OP_POST = 9
+
+
+def stream_with_write(script, cycles, start, address, data):
+    """Streams cycles with a register write presented start cycles in.
+
+    The model takes the write before the first cycle, so the stream has to
+    give the same output whichever group the write lands in.
+    """
+    if not script.top.write(address, data):
+        raise RuntimeError("%s: write of 0x%03x would be refused" % (script.name, address))
+    script.command(OP_POST, address, data)
+    for cycle in cycles:
+        script.top.cycle(*cycle)
+        script.stream_lines.append(bus_word(*cycle))
+    script.command(OP_STREAM, start, len(cycles))
+    script.cycles += len(cycles)
+
+
+def switch_group():
+    cycles = []
+    for phase in range(4):
+        data = 0
+        for lane in range(4):
+            track = 4 * phase + lane
+            data |= ((3 + 7 * track) | ((-(6 + 5 * track) & 0xFF) << 8)) << (16 * lane)
+        cycles.append((0, 0, 1, phase, data))
+    return cycles
+
+
+def rowswitch():
+    script = Script("rowswitch")
+    script.idle(32)
+    script.read(REG_ID)
+    script.write(REG_CTRL, 0)
+    for register in (REG_DELAY, REG_TARGET, REG_LMS_SHIFT, REG_LOOP):
+        script.write(register, 0)
+    script.write(REG_BIN_SHIFT, 15)
+    for track in range(16):
+        script.write(REG_CAL + 4 * track, 0)
+        script.load_weights(track, 0, [1024] + [0] * (2 * TAPS - 1))
+        script.load_weights(track, 1, [0] * TAPS + [1024] + [0] * (TAPS - 1))
+
+    # One group G alone, then D + 2 x SWITCH_FRAMES copies of it. G is
+    # forwarded or not depending on where the enable lands. Either way the
+    # same frames come out, because with G forwarded the last copy is left
+    # without its B and dropped at the disable.
+    group = switch_group()
+    idle = (0, 0, 0, 0, 0)
+    figures = []
+    delay = 0
+    for new_delay, servo, starts in SWITCH_SESSIONS:
+        if new_delay != delay:
+            delay = new_delay
+            script.write(REG_DELAY, delay)
+        groups = 2 * SWITCH_FRAMES + delay
+        for start in starts:
+            first = [len(words) for words in script.top.lanes]
+            cycles = [(1, servo, 0, 0, 0)] + [idle] * (SWITCH_LEAD - 1) + group + [idle] * SWITCH_SETTLE
+            cycles += group * groups
+            stream_with_write(script, cycles, start, REG_CTRL, CTRL_ENABLE | CTRL_LEAD_ROW)
+            disable(script, CTRL_LEAD_ROW)
+            script.write(REG_CTRL, 0)
+            for lane, words in enumerate(script.top.lanes):
+                new = words[first[lane]:]
+                if len(new) != 8 * SWITCH_FRAMES:
+                    raise RuntimeError("rowswitch: lane %d gives %d words" % (lane, len(new)))
+                for word in new:
+                    sample = word & 0xFF
+                    if sample and (sample >= 0x80) != (servo != 0):
+                        raise RuntimeError("rowswitch: lane %d word %03x has the wrong sign" % (lane, word))
+        figures.append("rowswitch: D = %d, bin %d, enable with LEAD_ROW written %d to %d cycles before G, "
+                       "%d frames a session" % (delay, servo >> 15, SWITCH_LEAD - starts[-1], SWITCH_LEAD - starts[0],
+                                                SWITCH_FRAMES))
+    script.end()
+    script.figures = figures
+    return script
+
+
+# Odd gaps
+# Low cycles after a group make the frames arrive an odd number of cycles
+# apart, while the partitions read and write back coefficient words on
+# alternate cycles.
+
+def spaced_stream(segment, gaps):
+    cycles = []
+    for gap in gaps:
+        cycles.extend(group_cycles(segment.tracks, segment.time, segment.delay, segment.lead_row))
+        cycles.extend([(0, 0, 0, 0, 0)] * gap)
+        segment.time += 1
+    segment.script.stream(cycles)
+
+
+def read_words(script):
+    for number in range(16):
+        for tap in range(2 * TAPS):
+            script.write(REG_WIN_ADDR, ((number % 4) << 12) | ((number // 4) << 10)
+                         | (bin_of(SERVO_START, number) << 4) | tap)
+            script.read(REG_WIN_DATA)
+
+
+def oddgaps():
+    script = Script("oddgaps")
+    tracks = channels(89)
+    configure(script, 0, 3, 8)
+    for number, track in enumerate(tracks):
+        script.load_weights(number, bin_of(SERVO_START, number), right_weights(track))
+    figures = []
+
+    # Two frames with one low cycle between them. The tap lines start from
+    # the cleared history, so the first two frames leave the weights as
+    # they were, and two more frames go first.
+    enable(script, CTRL_ADAPT_EN)
+    segment = Segment(script, tracks, 0, 0, SERVO_START)
+    spaced_stream(segment, [0, 0, 0, 0, 0, 1, 0, 0])
+    disable(script, CTRL_ADAPT_EN)
+    read_words(script)
+    figures.append("oddgaps: four frames, the last two one low cycle apart, then every weight read back")
+
+    # One low cycle after every frame, then 0 to 3 after every group
+    random = Random(89, 4)
+    gaps = [0, 1] * 40 + [random.below(4) for _ in range(640)]
+    enable(script, CTRL_ADAPT_EN)
+    segment = Segment(script, tracks, 0, 0, SERVO_START)
+    spaced_stream(segment, gaps)
+    disable(script, CTRL_ADAPT_EN)
+    read_words(script)
+    script.end()
+    figures.append("oddgaps: %d groups, %d low cycles after them (%s), D = 0, LMS_SHIFT 3, adaptation on"
+                   % (len(gaps), sum(gaps), ", ".join("%d x %d" % (gaps.count(gap), gap) for gap in range(4))))
+    script.figures = figures
+    return script
+
+
 CASES = [("workload", workload,
           "sustained stream of all 16 tracks at D = 37 with one servo step, throughput window and MSE reads"),
          ("converge", converge, None),
@@ -500,7 +651,11 @@ CASES = [("workload", workload,
          ("rowswap", rowswap, "leading row changed while idle, and refused while enabled"),
          ("skips", skips,
           "rate offsets from -0.3% to -0.9% with the loop and adaptation on, so skipped slots meet the "
-          "weight update on samples A and B of every partition")]
+          "weight update on samples A and B of every partition"),
+         ("rowswitch", rowswitch,
+          "ENABLE and LEAD_ROW written together while a lone group passes, at D = 0 and 3, then whole frames"),
+         ("oddgaps", oddgaps,
+          "adaptation at LMS_SHIFT 3 with 0 to 3 low cycles after each group, and every weight read back")]
 
 
 def generate(folder):
@@ -518,4 +673,149 @@ def generate(folder):
             text = ("weights start with the main taps at 0.75 of the right value, and the MSE over 32 samples "
                     "falls below %d on every track within %d pairs" % (script.limit, script.pairs))
         lines += ["   * - %s" % name, "     - %s" % text, "     - %d" % (script.cycles // 100 * 100)]
+    write_lines(os.path.join(folder, "README.rst"), lines)
+
+
+# MSE alarm
+# The channel is transparent: bin 0 everywhere, row 0 tap 0 at 1.0 and the
+# other weights 0, TARGET 0 and both loops off. p stays 0, so each output is
+# its track's row-0 sample three groups earlier and its error is that
+# sample. The first three outputs after an enable come from the cleared
+# history and are 0. Samples are sent negative, so that 128 fits.
+
+ALARM_HISTORY = 3
+ALARM_FULL = 128
+
+
+def alarm_magnitudes(total, window):
+    """Magnitudes of one window after an enable whose squares sum to total."""
+    free = (1 << window) - ALARM_HISTORY
+    full, rest = divmod(total, ALARM_FULL * ALARM_FULL)
+    values = [ALARM_FULL] * full
+    while rest:
+        root = math.isqrt(rest)
+        values.append(root)
+        rest -= root * root
+    if len(values) > free:
+        raise RuntimeError("alarm: a sum of %d does not fit a window of %d samples" % (total, free))
+    return values + [0] * ((1 << window) - len(values))
+
+
+def alarm_groups(magnitudes):
+    groups = []
+    for group in range(len(magnitudes[0])):
+        cycles = []
+        for phase in range(4):
+            data = 0
+            for lane in range(4):
+                data |= (-magnitudes[4 * phase + lane][group] & 0xFF) << (16 * lane)
+            cycles.append((0, 0, 1, phase, data))
+        groups.append(cycles)
+    return groups
+
+
+def stream_groups(script, groups):
+    """Streams groups, with runs of one group as repeats."""
+    pending = []
+    index = 0
+    while index < len(groups):
+        end = index
+        while end + 1 < len(groups) and groups[end + 1] == groups[index]:
+            end += 1
+        count = end - index + 1
+        if count >= 4:
+            if pending:
+                script.stream(pending)
+                pending = []
+            script.repeat(groups[index], count)
+        else:
+            for _ in range(count):
+                pending.extend(groups[index])
+        index = end + 1
+    if pending:
+        script.stream(pending)
+
+
+def alarm_session(script, magnitudes, sums):
+    """One enable: stream, then every MSE register and MSE_ALARM, kept across the disable."""
+    enable(script, 0)
+    script.read(REG_MSE_ALARM)
+    stream_groups(script, alarm_groups(magnitudes))
+    script.idle(DRAIN_CYCLES)
+    for track in range(16):
+        if script.read(REG_MSE + 4 * track) != sums[track]:
+            raise RuntimeError("alarm: track %d does not publish %d" % (track, sums[track]))
+    alarm = script.read(REG_MSE_ALARM)
+    disable(script, 0)
+    script.read(REG_MSE_ALARM)
+    script.read(REG_MSE_LIMIT)
+    return alarm
+
+
+def alarm():
+    script = Script("alarm")
+    script.idle(32)
+    script.read(REG_ID)
+    script.read(REG_MSE_LIMIT)
+    script.read(REG_MSE_ALARM)
+    script.write(REG_CTRL, 0)
+    for register in (REG_DELAY, REG_TARGET, REG_LMS_SHIFT, REG_LOOP, REG_BIN_SHIFT):
+        script.write(register, 0)
+    for track in range(16):
+        script.write(REG_CAL + 4 * track, 0)
+        script.load_weights(track, 0, [1024] + [0] * (2 * TAPS - 1))
+    script.stream([(1, 0, 0, 0, 0)])
+
+    # W = 10 and L = 96: 99,327 stays clear and 99,328 sets. Bits 31..16 of
+    # the limit are not written.
+    window, limit = 10, 96
+    script.write(REG_MSE_WINDOW, window)
+    script.write(REG_MSE_LIMIT, 0xFFFF0000 | limit)
+    script.read(REG_MSE_LIMIT)
+    threshold = (limit << window) + (1 << window) - 1
+    figures = []
+    for above in (0xAAAA, 0x5555):
+        sums = [threshold + 1 if above >> track & 1 else threshold for track in range(16)]
+        alarm = alarm_session(script, [alarm_magnitudes(total, window) for total in sums], sums)
+        figures.append("alarm: W = %d, L = %d, sums %d and %d, MSE_ALARM %04x"
+                       % (window, limit, threshold, threshold + 1, alarm))
+        script.write(REG_MSE_ALARM, 0xFFFF000A)
+        script.read(REG_MSE_ALARM)
+    script.write(REG_MSE_ALARM, 0xFFFF)
+    script.read(REG_MSE_ALARM)
+
+    # W = 0 and L = 1: e^2 = 1 stays clear and 4 sets
+    script.write(REG_MSE_WINDOW, 0)
+    script.write(REG_MSE_LIMIT, 1)
+    levels = [2 if track % 3 == 0 else 1 for track in range(16)]
+    alarm = alarm_session(script, [[level] * 8 for level in levels], [level * level for level in levels])
+    figures.append("alarm: W = 0, L = 1, e^2 of 1 and 4, MSE_ALARM %04x" % alarm)
+    script.write(REG_MSE_ALARM, 0xFFFF)
+
+    # L = 0 never sets
+    script.write(REG_MSE_LIMIT, 0)
+    alarm = alarm_session(script, [[ALARM_FULL] * 8] * 16, [ALARM_FULL * ALARM_FULL] * 16)
+    figures.append("alarm: W = 0, L = 0, e^2 of 16,384, MSE_ALARM %04x" % alarm)
+    script.end()
+    script.figures = figures
+    return script
+
+
+def generate_alarm(folder):
+    script = alarm()
+    command = "python3 build/yotei_top_1_1/source/model/yotei_model.py alarm tests/cases/alarm"
+    script.save(folder, "generated by %s after make alarm-source, not to be edited" % command)
+    for figure in script.figures:
+        print(figure)
+    print("alarm: about %d clk cycles" % script.cycles)
+    lines = ["Alarm case", "==========", "",
+             "The MSE alarm case of release 1.1 is generated by the reference model in the patched copy that",
+             "``make alarm-source`` writes, and is not edited by hand. From the project's root,",
+             "``%s`` regenerates it exactly." % command, "",
+             ".. list-table::", "   :header-rows: 1", "", "   * - case", "     - stimulus", "     - clk cycles",
+             "   * - alarm",
+             "     - transparent channel, windows just above and at the threshold on alternate tracks at W = 10 "
+             "and L = 96, then at W = 0 and L = 1, and L = 0, with partial clears and a limit written with "
+             "bits above 15",
+             "     - %d" % (script.cycles // 100 * 100)]
     write_lines(os.path.join(folder, "README.rst"), lines)

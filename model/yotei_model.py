@@ -3,6 +3,7 @@
 
 Usage:
     python3 model/yotei_model.py generate tests/cases
+    python3 model/yotei_model.py alarm tests/cases/alarm
     python3 model/yotei_model.py partition-frames OUTDIR
 """
 
@@ -27,6 +28,8 @@ REG_MBIST_CTRL = 0x024
 REG_MBIST_STATUS = 0x028
 REG_WIN_ADDR = 0x030
 REG_WIN_DATA = 0x034
+REG_MSE_LIMIT = 0x038
+REG_MSE_ALARM = 0x03C
 REG_CAL = 0x100
 REG_MSE = 0x200
 ID_VALUE = 0x59540100
@@ -44,6 +47,7 @@ OP_IDLE = 4
 OP_WRITE_ERR = 5
 OP_DRAIN = 6
 OP_MARK = 7
+OP_REPEAT = 8
 
 # Cycles that the channel needs after ENABLE falls before every partition
 # reports drained. The scripts wait this long before any idle-only access.
@@ -257,12 +261,13 @@ class Top:
         self.lanes = [[] for _ in range(4)]
         self.slots = [[] for _ in range(16)]
         self.registers = {REG_CTRL: 0, REG_DELAY: 0, REG_TARGET: 0, REG_LMS_SHIFT: 0, REG_LOOP: 0,
-                          REG_BIN_SHIFT: 0, REG_MSE_WINDOW: 0, REG_WIN_ADDR: 0}
+                          REG_BIN_SHIFT: 0, REG_MSE_WINDOW: 0, REG_WIN_ADDR: 0, REG_MSE_LIMIT: 0}
         for track in range(16):
             self.registers[REG_CAL + 4 * track] = 0
         self.mse_published = [None] * 16
         self.mse_sum = [0] * 16
         self.mse_count = [0] * 16
+        self.mse_alarm = 0
         self.servo_held = 0
         self.window = []
         self.cycles_idle = DRAIN_CYCLES
@@ -291,6 +296,8 @@ class Top:
             return True
         if REG_MSE <= address < REG_MSE + 64:
             return True
+        if address == REG_MSE_ALARM:
+            return False
         return address not in self.registers
 
     def write(self, address, data):
@@ -301,6 +308,9 @@ class Top:
             window = self.registers[REG_WIN_ADDR]
             partition = (window >> 12) & 3
             self.partitions[partition].cfg_write(0x1000 | (window & 0xFFF), data & 0xFFF)
+            return True
+        if address == REG_MSE_ALARM:
+            self.mse_alarm &= ~data & 0xFFFF
             return True
 
         masks = {REG_CTRL: 0xF, REG_DELAY: 0xFF, REG_TARGET: 0x7F, REG_LMS_SHIFT: 0xF,
@@ -339,6 +349,8 @@ class Top:
         """Returns the read data, or None for SLVERR."""
         if address == REG_ID:
             return ID_VALUE
+        if address == REG_MSE_ALARM:
+            return self.mse_alarm
         if address in (REG_STATUS, REG_MBIST_STATUS):
             raise RuntimeError("status registers are not modelled")
         if REG_MSE <= address < REG_MSE + 64 and address % 4 == 0:
@@ -443,10 +455,16 @@ class Top:
         error = slot.y - slot.d * self.registers[REG_TARGET]
         self.mse_sum[track] += error * error
         self.mse_count[track] += 1
-        if self.mse_count[track] == 1 << self.registers[REG_MSE_WINDOW]:
+        window = self.registers[REG_MSE_WINDOW]
+        if self.mse_count[track] == 1 << window:
             self.mse_published[track] = self.mse_sum[track]
             self.mse_sum[track] = 0
             self.mse_count[track] = 0
+
+            # The mean per sample, floor(S / 2^W), above L
+            limit = self.registers[REG_MSE_LIMIT]
+            if limit and self.mse_published[track] > (limit << window) + (1 << window) - 1:
+                self.mse_alarm |= 1 << track
 
 
 # Scripts
@@ -505,6 +523,17 @@ class Script:
         self.command(OP_STREAM, 0, len(cycles))
         self.cycles += len(cycles)
 
+    def repeat(self, group, count):
+        """group: the four cycles of one group, streamed count times."""
+        if len(group) != 4:
+            raise RuntimeError("%s: a repeated group has four cycles" % self.name)
+        for _ in range(count):
+            for cycle in group:
+                self.top.cycle(*cycle)
+        self.stream_lines.extend(bus_word(*cycle) for cycle in group)
+        self.command(OP_REPEAT, 0, count)
+        self.cycles += 4 * count
+
     def mark(self, start):
         self.command(OP_MARK, 0, 1 if start else 0)
 
@@ -524,13 +553,15 @@ class Script:
             self.write(REG_WIN_ADDR, (partition << 12) | (local << 10) | (bin_ << 4) | tap)
             self.write(REG_WIN_DATA, weight & 0xFFF)
 
-    def save(self, folder):
+    def save(self, folder, header=None):
+        """header: a comment line put first in every file."""
+        first = ["// " + header] if header else []
         os.makedirs(folder, exist_ok=True)
-        write_lines(os.path.join(folder, "script.hex"), ["%012x" % word for word in self.commands])
-        write_lines(os.path.join(folder, "input.hex"), ["%021x" % word for word in self.stream_lines])
+        write_lines(os.path.join(folder, "script.hex"), first + ["%012x" % word for word in self.commands])
+        write_lines(os.path.join(folder, "input.hex"), first + ["%021x" % word for word in self.stream_lines])
         for lane, words in enumerate(self.top.lanes):
             lines = ["%x" % len(words)] + ["%03x" % word for word in words]
-            write_lines(os.path.join(folder, "expect%d.hex" % lane), lines)
+            write_lines(os.path.join(folder, "expect%d.hex" % lane), first + lines)
 
 
 def write_lines(path, lines):
@@ -589,7 +620,7 @@ def write_partition_frames(top, folder):
 
 
 def main(argv):
-    if len(argv) != 3 or argv[1] not in ("generate", "partition-frames"):
+    if len(argv) != 3 or argv[1] not in ("generate", "alarm", "partition-frames"):
         sys.stderr.write(__doc__)
         return 2
     sys.dont_write_bytecode = True
@@ -597,6 +628,8 @@ def main(argv):
     import yotei_cases
     if argv[1] == "generate":
         yotei_cases.generate(argv[2])
+    elif argv[1] == "alarm":
+        yotei_cases.generate_alarm(argv[2])
     else:
         script = yotei_cases.workload()
         write_partition_frames(script.top, argv[2])

@@ -17,6 +17,8 @@ module yotei_tb;
   localparam logic [11:0] MBIST_STATUS_ADDRESS = 12'h028;
   localparam logic [11:0] WIN_ADDR_ADDRESS     = 12'h030;
   localparam logic [11:0] WIN_DATA_ADDRESS     = 12'h034;
+  localparam logic [11:0] MSE_LIMIT_ADDRESS    = 12'h038;
+  localparam logic [11:0] MSE_ALARM_ADDRESS    = 12'h03C;
   localparam logic [11:0] CAL_ADDRESS          = 12'h100;
   localparam logic [11:0] MSE_ADDRESS          = 12'h200;
 
@@ -31,6 +33,7 @@ module yotei_tb;
   localparam logic [31:0] STATUS_IDLE       = 32'h1;
   localparam logic [31:0] STATUS_DRAINED    = 32'h2;
   localparam logic [31:0] STATUS_MBIST_BUSY = 32'h8;
+  localparam logic [31:0] STATUS_ALARM      = 32'h10;
 
   // Weights in a coefficient word, two readers of five taps
   localparam int WORD_WEIGHTS = 10;
@@ -50,6 +53,8 @@ module yotei_tb;
   localparam logic [3:0] COMMAND_WRITE_ERR = 4'd5;
   localparam logic [3:0] COMMAND_DRAIN     = 4'd6;
   localparam logic [3:0] COMMAND_MARK      = 4'd7;
+  localparam logic [3:0] COMMAND_REPEAT    = 4'd8;
+  localparam logic [3:0] COMMAND_POST      = 4'd9;
 
   // Responses as the bench reports them
   localparam int OKAY = 0;
@@ -152,6 +157,13 @@ module yotei_tb;
   int     mse_count [16];
   longint mse_published [16];
   bit     mse_seen [16];
+
+  // First and last cycle in which one track carried a sample of
+  // probe_level or more
+  int     probe_track = -1;
+  int     probe_level = 1;
+  longint probe_first = 0;
+  longint probe_cycle = 0;
 
   int  stream_position = 0;
   int  stream_total = 0;
@@ -269,6 +281,7 @@ module yotei_tb;
   // Watchdog
   initial begin
     real limit_us;
+    string phase;
 
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -278,6 +291,19 @@ module yotei_tb;
       "tap": limit_us = 150.0;
       default: limit_us = 500.0;
     endcase
+
+    // A window of 2^15 samples a track alone takes 953 us
+    if ($value$plusargs("alarm=%s", phase)) begin
+      case (phase)
+        "wide": limit_us += 1400.0;
+        "thresholds": limit_us += 1000.0;
+        "edges": limit_us += 1000.0;
+        default: limit_us += 400.0;
+      endcase
+    end
+    if ($value$plusargs("also=%s", phase)) begin
+      limit_us += (phase == "rowswitch" || phase == "oddgaps") ? 300.0 : 100.0;
+    end
     #(limit_us * 1000.0);
     $display("FAIL at %0.3f ns: watchdog expired after %0.0f us", $realtime, limit_us);
     $display("BENCH FAIL (watchdog)");
@@ -333,6 +359,13 @@ module yotei_tb;
           lane_words_total++;
           if (mse_model_on) begin
             mse_accumulate(lane, lane_word);
+          end
+          if (4 * int'(lane_word[10:9]) + lane == probe_track
+              && (lane_word[7] ? -int'($signed(lane_word[7:0])) : int'(lane_word[7:0])) >= probe_level) begin
+            probe_cycle = clk_count;
+            if (probe_first == 0) begin
+              probe_first = clk_count;
+            end
           end
           if (lanes_checked) begin
             if (lane_received[lane] >= lane_count[lane]) begin
@@ -750,6 +783,7 @@ module yotei_tb;
   task automatic load_case(string name, output bit loaded);
     string directory;
     string path;
+    int    input_lines;
 
     directory = {case_root, "/", name};
     loaded = 1'b0;
@@ -785,16 +819,22 @@ module yotei_tb;
 
     // Stream length, for runs that act in the middle of it
     stream_total = 0;
+    input_lines = 0;
     for (int i = 0; i < SCRIPT_WORDS; i++) begin
       if (script_words[i][47:44] == COMMAND_END) begin
         break;
       end
       if (script_words[i][47:44] == COMMAND_STREAM) begin
         stream_total += int'(script_words[i][31:0]);
+        input_lines += int'(script_words[i][31:0]);
+      end
+      if (script_words[i][47:44] == COMMAND_REPEAT) begin
+        stream_total += 4 * int'(script_words[i][31:0]);
+        input_lines += 4;
       end
     end
-    if (stream_total > INPUT_WORDS) begin
-      fail($sformatf("case %s streams %0d cycles, more than the bench holds", name, stream_total));
+    if (input_lines > INPUT_WORDS) begin
+      fail($sformatf("case %s streams %0d input lines, more than the bench holds", name, input_lines));
       return;
     end
     $display("case %s: %0d stream cycles, lanes expect %0d %0d %0d %0d words", name, stream_total,
@@ -816,8 +856,12 @@ module yotei_tb;
     longint mark_words;
     real window_us;
     real rate;
+    bit  post_pending;
+    logic [11:0] post_address;
+    logic [31:0] post_data;
 
     input_index = 0;
+    post_pending = 1'b0;
     stream_position = 0;
     mark_time = 0.0;
     mark_words = 0;
@@ -856,12 +900,38 @@ module yotei_tb;
         end
         COMMAND_STREAM: begin
           stream_segment_end = stream_position + int'(data);
+
+          // A posted write is presented with the stream cycle given in the
+          // address field, and the stream goes on while it is served.
+          fork
+            repeat (int'(data)) begin
+              @(negedge clk);
+              drive_input_word(input_words[input_index]);
+              input_index++;
+              stream_position++;
+            end
+            if (post_pending) begin
+              repeat (int'(address) + 1) @(negedge clk);
+              expect_write(post_address, post_data, OKAY, $sformatf("%s line %0d", name, pc - 1));
+            end
+          join
+          post_pending = 1'b0;
+        end
+        COMMAND_POST: begin
+          post_pending = 1'b1;
+          post_address = address;
+          post_data = data;
+        end
+        COMMAND_REPEAT: begin
+          stream_segment_end = stream_position + 4 * int'(data);
           repeat (int'(data)) begin
-            @(negedge clk);
-            drive_input_word(input_words[input_index]);
-            input_index++;
-            stream_position++;
+            for (int phase = 0; phase < 4; phase++) begin
+              @(negedge clk);
+              drive_input_word(input_words[input_index + phase]);
+              stream_position++;
+            end
           end
+          input_index += 4;
         end
         COMMAND_IDLE: begin
           idle_cycles(int'(data));
@@ -1260,6 +1330,390 @@ module yotei_tb;
     sweep_port_reset();
   endtask
 
+  // aresetn against a port in every state
+  // aresetn falls between aclk edges E0 and E1 and rises between E(n) and
+  // E(n+1), at the same clk phase, so n aclk edges see it low. Every valid
+  // and ready output must be low from E2 until E(n+1), where the host
+  // already holds BREADY and RREADY high, and the dropped transfer is never
+  // answered afterwards.
+  localparam int PORT_WRITE_ANSWERED = 0;
+  localparam int PORT_READ_ANSWERED = 1;
+  localparam int PORT_WRITE_READY = 2;
+  localparam int PORT_READ_READY = 3;
+  localparam int PORT_READ_WAITING = 4;
+  localparam int PORT_STATES = 5;
+  localparam int PORT_SETUP_CYCLES = 200;
+  localparam int PORT_QUIET_CYCLES = 24;
+
+  function automatic string port_state_name(int state);
+    case (state)
+      PORT_WRITE_ANSWERED: return "BVALID high with BREADY low";
+      PORT_READ_ANSWERED: return "RVALID high with RREADY low";
+      PORT_WRITE_READY: return "AWREADY or WREADY high";
+      PORT_READ_READY: return "ARREADY high";
+      default: return "read accepted and not yet answered";
+    endcase
+  endfunction
+
+  function automatic string port_outputs_high();
+    string names;
+
+    names = "";
+    if (s_axi_awready) names = {names, " AWREADY"};
+    if (s_axi_wready) names = {names, " WREADY"};
+    if (s_axi_bvalid) names = {names, " BVALID"};
+    if (s_axi_arready) names = {names, " ARREADY"};
+    if (s_axi_rvalid) names = {names, " RVALID"};
+    return names;
+  endfunction
+
+  // Leaves the port in the given state at a falling clk edge half a clk
+  // cycle after an aclk edge
+  task automatic port_setup(int state, output bit reached);
+    bit address_done;
+    bit data_done;
+    bit address_handshake;
+    bit data_handshake;
+    int cycles;
+
+    reached = 1'b0;
+    cycles = 0;
+    @(negedge clk);
+    if (!aclk) begin
+      @(negedge clk);
+    end
+    case (state)
+      PORT_WRITE_ANSWERED, PORT_WRITE_READY: begin
+        s_axi_awaddr = TARGET_ADDRESS;
+        s_axi_wdata = 32'h33;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        while (cycles < PORT_SETUP_CYCLES) begin
+          if (state == PORT_WRITE_READY && (s_axi_awready || s_axi_wready)) begin
+            reached = 1'b1;
+            return;
+          end
+          if (address_done && data_done) begin
+            break;
+          end
+          address_handshake = s_axi_awvalid && s_axi_awready;
+          data_handshake = s_axi_wvalid && s_axi_wready;
+          aclk_step();
+          cycles++;
+          if (address_handshake) begin
+            s_axi_awvalid = 1'b0;
+            address_done = 1'b1;
+          end
+          if (data_handshake) begin
+            s_axi_wvalid = 1'b0;
+            data_done = 1'b1;
+          end
+        end
+        write_outstanding = 1'b1;
+        while (cycles < PORT_SETUP_CYCLES && !s_axi_bvalid) begin
+          aclk_step();
+          cycles++;
+        end
+        reached = s_axi_bvalid;
+      end
+      default: begin
+        s_axi_araddr = (state == PORT_READ_WAITING) ? WIN_DATA_ADDRESS : ID_ADDRESS;
+        s_axi_arvalid = 1'b1;
+        while (cycles < PORT_SETUP_CYCLES) begin
+          if (state == PORT_READ_READY && s_axi_arready) begin
+            reached = 1'b1;
+            return;
+          end
+          address_handshake = s_axi_arready;
+          aclk_step();
+          cycles++;
+          if (address_handshake) begin
+            break;
+          end
+        end
+        s_axi_arvalid = 1'b0;
+        read_outstanding = 1'b1;
+        if (state == PORT_READ_WAITING) begin
+          reached = !s_axi_rvalid && cycles < PORT_SETUP_CYCLES;
+          return;
+        end
+        while (cycles < PORT_SETUP_CYCLES && !s_axi_rvalid) begin
+          aclk_step();
+          cycles++;
+        end
+        reached = s_axi_rvalid;
+      end
+    endcase
+
+    // Answered, and held for a while with the host not ready
+    repeat (2) aclk_step();
+    reached = reached && (state == PORT_WRITE_ANSWERED ? s_axi_bvalid : s_axi_rvalid);
+  endtask
+
+  task automatic port_reset_case(int state, bit late, int edges_low);
+    string where;
+    string phase;
+    string outputs;
+    string seen;
+    bit    reached;
+    int    edges;
+    logic [6:0] value;
+
+    phase = "first";
+    if (late) begin
+      phase = "second";
+    end
+    where = $sformatf("aresetn over %s, low %0d aclk cycles from the %s clk cycle after E0", port_state_name(state),
+                      edges_low, phase);
+    value = 7'(7'h15 + 13 * (PORT_STATES * edges_low + 2 * state + int'(late)));
+    expect_write(WIN_ADDR_ADDRESS, window_address(1, 2, 3, 4), OKAY, {where, ", setup"});
+    port_setup(state, reached);
+    if (!reached) begin
+      fail($sformatf("%s: the port did not reach that state", where));
+    end
+
+    // E0 is the aclk edge half a clk cycle back
+    if (late) begin
+      @(negedge clk);
+    end
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    seen = "";
+    edges = 0;
+    while (edges <= edges_low) begin
+      @(negedge clk);
+      if (aclk) begin
+        edges++;
+      end
+
+      // Release at the phase of the fall, with the host ready from then on
+      if (edges == edges_low && aclk == !late) begin
+        aresetn = 1'b1;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+
+      if (edges >= 2 && edges <= edges_low) begin
+        outputs = port_outputs_high();
+        if (outputs != "") begin
+          seen = {seen, $sformatf(" E%0d", edges)};
+          if (!aclk) begin
+            seen = {seen, " + 1 clk"};
+          end
+          seen = {seen, ":", outputs, ";"};
+        end
+        if (!aclk && s_axi_bvalid && s_axi_bready) begin
+          seen = {seen, $sformatf(" write response handshake at E%0d;", edges + 1)};
+        end
+        if (!aclk && s_axi_rvalid && s_axi_rready) begin
+          seen = {seen, $sformatf(" read response handshake at E%0d;", edges + 1)};
+        end
+      end
+    end
+    if (seen != "") begin
+      fail($sformatf("%s: outputs high after E2 and before E%0d, at%s", where, edges_low + 1, seen));
+    end
+
+    // The transfer caught by the reset gets no response
+    repeat (PORT_QUIET_CYCLES) begin
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("%s: %s after the reset, with no transfer accepted since", where,
+                       s_axi_bvalid ? "BVALID" : "RVALID"));
+        break;
+      end
+      aclk_step();
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    // The port serves the next transfers
+    expect_read(ID_ADDRESS, OKAY, ID_VALUE, '1, {where, ", first read after"});
+    expect_write(TARGET_ADDRESS, 32'(value), OKAY, {where, ", first write after"});
+    expect_read(TARGET_ADDRESS, OKAY, 32'(value), 32'h7F, {where, ", read back"});
+  endtask
+
+  task automatic test_port_reset_states();
+    for (int edges_low = 2; edges_low <= 3; edges_low++) begin
+      for (int state = 0; state < PORT_STATES; state++) begin
+        for (int late = 0; late < 2; late++) begin
+          port_reset_case(state, late[0], edges_low);
+        end
+      end
+    end
+  endtask
+
+  // rst_n against the register port
+  // f is the first clk edge that samples rst_n low and r the first that
+  // samples it high again. The core reset acts at f + 3 and ends at r + 3,
+  // so the port's ready outputs are low after each of the edges f + 3 to
+  // r + 2 and it takes no transfer on the edges f + 4 to r + 3. A transfer
+  // taken after the reset is answered normally.
+  localparam int CORE_QUIET = 0;
+  localparam int CORE_READ_AT_FALL = 1;
+  localparam int CORE_WRITE_AT_FALL = 2;
+  localparam int CORE_READ_AT_RISE = 3;
+  localparam int CORE_WRITE_AT_RISE = 4;
+  localparam int CORE_KINDS = 5;
+  localparam logic [6:0] CORE_TARGET_BEFORE = 7'h2A;
+
+  function automatic string core_kind_name(int kind);
+    case (kind)
+      CORE_QUIET: return "no access";
+      CORE_READ_AT_FALL: return "ID read presented as rst_n falls";
+      CORE_WRITE_AT_FALL: return "TARGET write presented as rst_n falls";
+      CORE_READ_AT_RISE: return "TARGET read presented";
+      default: return "TARGET write presented";
+    endcase
+  endfunction
+
+  task automatic core_reset_port_case(int kind, bit fall_on_aclk, int low_cycles, int after_rise);
+    string where;
+    string ready_seen;
+    string problem;
+    longint fall_edge;
+    longint rise_edge;
+    longint handshake_edge;
+    logic [6:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    int response;
+    bit done;
+
+    where = core_kind_name(kind);
+    if (kind >= CORE_READ_AT_RISE) begin
+      where = {where, $sformatf(" %0d clk cycles after rst_n rises", after_rise)};
+    end
+    where = {where, $sformatf(", rst_n low %0d clk cycles, f ", low_cycles)};
+    if (fall_on_aclk) begin
+      where = {where, "an aclk edge"};
+    end else begin
+      where = {where, "between aclk edges"};
+    end
+    value = 7'(7'h41 + 11 * (CORE_KINDS * low_cycles + kind) + 3 * after_rise + int'(fall_on_aclk));
+    expect_write(TARGET_ADDRESS, 32'(CORE_TARGET_BEFORE), OKAY, {where, ", setup"});
+    idle_cycles(4);
+
+    // The next clk edge is f
+    @(negedge clk);
+    if ((aclk == 1'b0) != fall_on_aclk) begin
+      @(negedge clk);
+    end
+    fall_edge = clk_count + 1;
+    rise_edge = fall_edge + low_cycles;
+    handshake_edge = 0;
+    ready_seen = "";
+    response = OKAY;
+    data = '0;
+    done = 1'b0;
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (low_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        case (kind)
+          CORE_READ_AT_FALL: axi_read(ID_ADDRESS, response, data);
+          CORE_WRITE_AT_FALL: axi_write(TARGET_ADDRESS, 32'(value), response);
+          CORE_READ_AT_RISE: begin
+            repeat (low_cycles + after_rise) @(negedge clk);
+            axi_read(TARGET_ADDRESS, response, data);
+          end
+          CORE_WRITE_AT_RISE: begin
+            repeat (low_cycles + after_rise) @(negedge clk);
+            axi_write(TARGET_ADDRESS, 32'(value), response);
+          end
+          default: repeat (low_cycles + 8) @(negedge clk);
+        endcase
+        done = 1'b1;
+      end
+
+      // Ports are read just after each falling edge, once the master has
+      // driven its inputs for the coming edge.
+      begin
+        #1;
+        while (!done) begin
+          if (clk_count >= fall_edge + 3 && clk_count <= rise_edge + 2
+              && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+            ready_seen = {ready_seen, $sformatf(" f + %0d", clk_count - fall_edge)};
+          end
+          if (!aclk && handshake_edge == 0
+              && ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready)
+                  || (s_axi_wvalid && s_axi_wready))) begin
+            handshake_edge = clk_count + 1;
+          end
+          @(negedge clk);
+          #1;
+        end
+      end
+    join
+
+    // Taken before the core reset, in it or after it
+    problem = "";
+    if (ready_seen != "") begin
+      problem = {problem, $sformatf(" ready high after the edges%s (r = f + %0d);", ready_seen, low_cycles)};
+    end
+    if (kind != CORE_QUIET) begin
+      if (handshake_edge == 0) begin
+        problem = {problem, " no handshake seen;"};
+      end else if (handshake_edge >= fall_edge + 4 && handshake_edge <= rise_edge + 3) begin
+        problem = {problem, $sformatf(" taken at f + %0d, inside the core reset (f + 3 to r + 3), answered %s;",
+                                      handshake_edge - fall_edge, response_name(response))};
+      end else if (handshake_edge < fall_edge + 4) begin
+        if (response != OKAY && response != SLVERR) begin
+          problem = {problem, $sformatf(" taken at f + %0d and answered %s;", handshake_edge - fall_edge,
+                                        response_name(response))};
+        end
+      end else if (response != OKAY) begin
+        problem = {problem, $sformatf(" taken at r + %0d, after the core reset, but answered %s;",
+                                      handshake_edge - rise_edge, response_name(response))};
+      end else begin
+        case (kind)
+          CORE_READ_AT_FALL: begin
+            if (data != ID_VALUE) begin
+              problem = {problem, $sformatf(" ID read returned %08h;", data)};
+            end
+          end
+          CORE_READ_AT_RISE: begin
+            if (data != 32'h0) begin
+              problem = {problem, $sformatf(" TARGET read returned %08h, not its reset value 0;", data)};
+            end
+          end
+          default: begin
+            read_register(TARGET_ADDRESS, readback);
+            if (readback[6:0] != value) begin
+              problem = {problem, $sformatf(" TARGET written %02h reads back %08h;", value, readback)};
+            end
+          end
+        endcase
+      end
+    end
+    if (problem != "") begin
+      fail({where, ":", problem});
+    end
+    expect_read(ID_ADDRESS, OKAY, ID_VALUE, '1, {where, ", next read"});
+  endtask
+
+  task automatic test_core_reset_port();
+    int lengths [3] = '{4, 5, 10};
+
+    foreach (lengths[i]) begin
+      for (int kind = 0; kind < CORE_KINDS; kind++) begin
+        for (int on_aclk = 0; on_aclk < 2; on_aclk++) begin
+          for (int after_rise = 0; after_rise < (kind >= CORE_READ_AT_RISE ? 3 : 1); after_rise++) begin
+            core_reset_port_case(kind, on_aclk[0], lengths[i], after_rise);
+          end
+        end
+      end
+    end
+  endtask
+
   // Register map
   // Unused bits read 0. Unmapped addresses and writes to read-only
   // registers answer SLVERR.
@@ -1281,6 +1735,7 @@ module yotei_tb;
     check_register(BIN_SHIFT_ADDRESS, 32'hF);
     check_register(MSE_WINDOW_ADDRESS, 32'hF);
     check_register(WIN_ADDR_ADDRESS, 32'h3FFF);
+    check_register(MSE_LIMIT_ADDRESS, 32'hFFFF);
     for (int track = 0; track < 16; track++) begin
       check_register(CAL_ADDRESS + 12'(4 * track), 32'hFFFF);
     end
@@ -1300,6 +1755,11 @@ module yotei_tb;
     expect_write(MSE_ADDRESS + 12'h3C, '1, SLVERR, "write to MSE[15]");
     expect_read(ID_ADDRESS, OKAY, ID_VALUE, '1, "ID after a refused write");
 
+    // MSE_ALARM only clears, and nothing has set it
+    expect_write(MSE_ALARM_ADDRESS, '1, OKAY, "MSE_ALARM all ones");
+    expect_read(MSE_ALARM_ADDRESS, OKAY, '0, '1, "MSE_ALARM after all ones");
+    expect_read(STATUS_ADDRESS, OKAY, '0, STATUS_ALARM, "STATUS.ALARM with MSE_ALARM clear");
+
     // Strobes and protection are ignored
     s_axi_wstrb = 4'b0001;
     s_axi_awprot = 3'b111;
@@ -1307,7 +1767,7 @@ module yotei_tb;
     s_axi_wstrb = 4'hF;
     s_axi_awprot = 3'b000;
     expect_read(LOOP_ADDRESS, OKAY, 32'h1F1F, '1, "write with one strobe");
-    unmapped = '{12'h02C, 12'h038, 12'h03C, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'hFFC};
+    unmapped = '{12'h02C, 12'h040, 12'h0F8, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'hFFC};
     foreach (unmapped[i]) begin
       expect_write(unmapped[i], '1, SLVERR, "unmapped write");
       expect_read(unmapped[i], SLVERR, '0, '0, "unmapped read");
@@ -1318,6 +1778,11 @@ module yotei_tb;
     expect_write(CAL_ADDRESS + 12'h810, 32'h1234, SLVERR, "write to CAL[4] + 0x800");
     expect_read(ID_ADDRESS | 12'h800, SLVERR, '0, '0, "read of ID + 0x800");
     expect_read(TARGET_ADDRESS | 12'h800, SLVERR, '0, '0, "read of TARGET + 0x800");
+    expect_write(MSE_LIMIT_ADDRESS | 12'h800, 32'h60, SLVERR, "write to MSE_LIMIT + 0x800");
+    expect_write(MSE_ALARM_ADDRESS | 12'h800, '1, SLVERR, "write to MSE_ALARM + 0x800");
+    expect_read(MSE_LIMIT_ADDRESS | 12'h800, SLVERR, '0, '0, "read of MSE_LIMIT + 0x800");
+    expect_read(MSE_ALARM_ADDRESS | 12'h800, SLVERR, '0, '0, "read of MSE_ALARM + 0x800");
+    expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'h0, '1, "MSE_LIMIT after a write above 0x7FF");
     expect_read(TARGET_ADDRESS, OKAY, 32'h0, '1, "TARGET after a write above 0x7FF");
     expect_read(CAL_ADDRESS + 12'h10, OKAY, 32'h0, '1, "CAL[4] after a write above 0x7FF");
   endtask
@@ -1725,6 +2190,8 @@ module yotei_tb;
     same_cycle_access(CAL_ADDRESS + 12'h14, 32'h1234, 32'hEDCB, 32'hFFFF);
     same_cycle_access(WIN_ADDR_ADDRESS, window_address(2, 1, 9, 4), window_address(3, 2, 17, 8), 32'h3FFF);
     same_cycle_access(WIN_DATA_ADDRESS, 32'h0A5, 32'h87E, 32'hFFF);
+    same_cycle_access(MSE_LIMIT_ADDRESS, 32'h1234, 32'hEDCB, 32'hFFFF);
+    expect_write(MSE_LIMIT_ADDRESS, 32'h0, OKAY, "MSE_LIMIT back to 0");
 
     check_window_addressing();
 
@@ -2428,7 +2895,837 @@ module yotei_tb;
     end
   endtask
 
+  // MSE alarm
+  // The alarm cases make the channel transparent: every track in bin 0, row
+  // 0 tap 0 at 1.0 and every other weight 0, TARGET 0 and both loops off.
+  // p then stays at 0, where the interpolator passes x[n-3], so each
+  // detector-bus sample is its track's row-0 sample from three groups
+  // earlier, and its error is the sample itself. The first three samples
+  // after an enable come from the cleared history and are 0.
+  localparam int ALARM_HISTORY = 3;
+  localparam int ALARM_FULL_MAGNITUDE = 128;
+  localparam int ALARM_FULL_SQUARE = 16384;
+  localparam int ALARM_TAIL_WORDS = 16;
+
+  string       alarm_phase = "";
+  logic [15:0] alarm_expected = '0;
+  bit          alarm_stream_stop = 1'b0;
+
+  // Sample magnitudes of each track by group after the enable: alarm_full
+  // groups at 128, then the tail, then alarm_level. Samples are sent
+  // negative, so that 128 fits.
+  int     alarm_full [16];
+  int     alarm_tail [16][ALARM_TAIL_WORDS];
+  int     alarm_tail_length [16];
+  int     alarm_level [16];
+  longint alarm_designed [16];
+
+  function automatic int alarm_magnitude(int track, int group);
+    int index;
+
+    index = group - alarm_full[track];
+    if (index < 0) begin
+      return ALARM_FULL_MAGNITUDE;
+    end
+    if (index < alarm_tail_length[track]) begin
+      return alarm_tail[track][index];
+    end
+    return alarm_level[track];
+  endfunction
+
+  function automatic longint alarm_threshold(int limit, int window);
+    return (longint'(limit) + 1) * (longint'(1) << window) - 1;
+  endfunction
+
+  function automatic bit alarm_sets(longint sum, int limit, int window);
+    return limit != 0 && sum > alarm_threshold(limit, window);
+  endfunction
+
+  function automatic int floor_root(longint value);
+    int root;
+
+    root = 0;
+    while (longint'(root + 1) * longint'(root + 1) <= value) begin
+      root++;
+    end
+    return root;
+  endfunction
+
+  // Every sample of a track at one level; at W = 0 each is a window
+  function automatic void alarm_levels(logic [15:0] above, int at_level, int above_level);
+    for (int track = 0; track < 16; track++) begin
+      alarm_full[track] = 0;
+      alarm_tail_length[track] = 0;
+      alarm_level[track] = above[track] ? above_level : at_level;
+      alarm_designed[track] = longint'(alarm_level[track]) * longint'(alarm_level[track]);
+    end
+  endfunction
+
+  // One window sum a track, spread over the samples after the history:
+  // samples of 128 first, then the rest as a greedy sum of squares
+  function automatic void alarm_sums(logic [15:0] above, longint at_sum, longint above_sum, int window);
+    longint rest;
+    int root;
+    int free;
+
+    free = (1 << window) - ALARM_HISTORY;
+    for (int track = 0; track < 16; track++) begin
+      alarm_designed[track] = above[track] ? above_sum : at_sum;
+      alarm_full[track] = int'(alarm_designed[track] / ALARM_FULL_SQUARE);
+      rest = alarm_designed[track] - longint'(alarm_full[track]) * ALARM_FULL_SQUARE;
+      alarm_tail_length[track] = 0;
+      alarm_level[track] = 0;
+      while (rest > 0 && alarm_tail_length[track] < ALARM_TAIL_WORDS) begin
+        root = floor_root(rest);
+        alarm_tail[track][alarm_tail_length[track]] = root;
+        alarm_tail_length[track]++;
+        rest -= longint'(root) * longint'(root);
+      end
+      if (rest != 0 || alarm_full[track] + alarm_tail_length[track] > free) begin
+        fail($sformatf("alarm case: a sum of %0d does not fit %0d samples", alarm_designed[track], free));
+      end
+    end
+  endfunction
+
+  // Groups from the patterns, until the count or alarm_stream_stop
+  task automatic alarm_stream(int groups);
+    for (int group = 0; group < groups && !alarm_stream_stop; group++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        @(negedge clk);
+        smp_valid = 1'b1;
+        smp_phase = 2'(phase);
+        servo_valid = 1'b0;
+        smp_data = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          smp_data[16*lane +: 8] = 8'(-alarm_magnitude(4 * phase + lane, group));
+        end
+      end
+    end
+    @(negedge clk);
+    drive_idle_bus();
+  endtask
+
+  task automatic expect_alarm(string context_text);
+    expect_read(MSE_ALARM_ADDRESS, OKAY, 32'(alarm_expected), '1, {context_text, ", MSE_ALARM"});
+    expect_read(STATUS_ADDRESS, OKAY, (alarm_expected != '0) ? STATUS_ALARM : 32'h0, STATUS_ALARM,
+                {context_text, ", STATUS.ALARM"});
+  endtask
+
+  // Bits 31..16 of the write are not read
+  task automatic alarm_clear(logic [15:0] bits, string context_text);
+    expect_write(MSE_ALARM_ADDRESS, {16'hA5C3, bits}, OKAY, context_text);
+    alarm_expected &= ~bits;
+    expect_alarm($sformatf("%s, %04h cleared", context_text, bits));
+  endtask
+
+  task automatic alarm_limit(logic [31:0] value, string context_text);
+    expect_write(MSE_LIMIT_ADDRESS, value, OKAY, context_text);
+    expect_read(MSE_LIMIT_ADDRESS, OKAY, {16'h0, value[15:0]}, '1, $sformatf("%s, MSE_LIMIT written %08h", context_text,
+                value));
+  endtask
+
+  // Core reset, then every track transparent in bin 0
+  task automatic alarm_setup();
+    pulse_core_reset(8);
+    idle_cycles(8);
+    alarm_expected = '0;
+    expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'h0, '1, "MSE_LIMIT after rst_n");
+    expect_alarm("after rst_n");
+    wait_idle("alarm setup");
+    @(negedge clk);
+    servo_valid = 1'b1;
+    servo_pos = 16'h0;
+    @(negedge clk);
+    drive_idle_bus();
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int track = 0; track < 4; track++) begin
+        for (int tap = 0; tap < WORD_WEIGHTS; tap++) begin
+          expect_write(WIN_ADDR_ADDRESS, window_address(partition, track, 0, tap), OKAY, "alarm setup");
+          expect_write(WIN_DATA_ADDRESS, (tap == 0) ? 32'h400 : 32'h0, OKAY, "alarm setup");
+        end
+      end
+    end
+    mse_target = 0;
+  endtask
+
+  // The patterns from an enable, checked against the monitor model and the
+  // rule: bit t sets when L is not 0 and S > L x 2^W + 2^W - 1. The enable
+  // clears the monitors and the disable ends the session, and neither may
+  // touch MSE_ALARM or MSE_LIMIT.
+  task automatic alarm_session(int window, int limit, int groups, logic [15:0] intended, string where);
+    logic [15:0] sets;
+
+    expect_write(MSE_WINDOW_ADDRESS, 32'(window), OKAY, where);
+    mse_window = window;
+    mse_model_on = 1'b1;
+    for (int track = 0; track < 16; track++) begin
+      mse_seen[track] = 1'b0;
+    end
+    enable_channel(32'h0, where);
+    expect_alarm({where, ", after the enable"});
+    alarm_stream_stop = 1'b0;
+    alarm_stream(groups);
+    idle_cycles(64);
+
+    sets = '0;
+    for (int track = 0; track < 16; track++) begin
+      if (!mse_seen[track]) begin
+        fail($sformatf("%s: no window of track %0d completed", where, track));
+      end else if (mse_published[track] != alarm_designed[track]) begin
+        fail($sformatf("%s: track %0d sums %0d on the detector bus, the case was built for %0d", where, track,
+                       mse_published[track], alarm_designed[track]));
+      end
+      sets[track] = alarm_sets(mse_published[track], limit, window);
+      expect_read(MSE_ADDRESS + 12'(4 * track), OKAY, 32'(mse_published[track]), '1,
+                  $sformatf("%s, MSE[%0d]", where, track));
+    end
+    if (sets != intended) begin
+      fail($sformatf("%s: the rule sets %04h, the case was built for %04h", where, sets, intended));
+    end
+    alarm_expected |= sets;
+    expect_alarm(where);
+
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, where);
+    wait_idle(where);
+    mse_model_on = 1'b0;
+    expect_alarm({where, ", after the disable"});
+    expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'(limit), '1, {where, ", MSE_LIMIT after the disable"});
+    $display("alarm: %s: MSE_ALARM %04h", where, alarm_expected);
+  endtask
+
+  // Half the tracks just above the threshold and half at it, then swapped,
+  // each session cleared in two steps. At W = 0 a sum is one square.
+  task automatic alarm_pair(int window, int limit, longint at_sum, longint above_sum, int halves);
+    logic [15:0] above;
+    logic [15:0] intended;
+    string where;
+
+    for (int half = 0; half < halves; half++) begin
+      above = (half == 0) ? 16'h5555 : 16'hAAAA;
+      where = $sformatf("W = %0d, L = %0d, sums %0d and %0d, %04h above", window, limit, at_sum, above_sum, above);
+      if (window == 0) begin
+        alarm_levels(above, floor_root(at_sum), floor_root(above_sum));
+      end else begin
+        alarm_sums(above, at_sum, above_sum, window);
+      end
+      intended = (above & {16{alarm_sets(above_sum, limit, window)}})
+                 | (~above & {16{alarm_sets(at_sum, limit, window)}});
+      alarm_session(window, limit, (window == 0) ? 8 : (1 << window), intended, where);
+      alarm_clear(16'h0F0F, where);
+      alarm_clear(16'hFFFF, where);
+    end
+  endtask
+
+  // Thresholds at W = 0 and 10, after the reference model's own case
+  // A squared error is at most 128^2, so a sum is at most 128^2 x 2^W and
+  // no L from 16,384 up can set a bit. L = 65,535 is run with the largest
+  // sums that a session can send, which must leave every bit clear. At
+  // W = 0 a sum is one square, so the sums at and just above a threshold
+  // that is no square are the nearest squares: 1 and 4 at L = 1, 81 and 100
+  // at L = 96. L = 16,383 sets only with e = -128, and 127^2 is the nearest
+  // below.
+  task automatic test_alarm_thresholds();
+    longint largest;
+
+    alarm_setup();
+    run_case("alarm");
+    alarm_setup();
+
+    alarm_limit(32'h1, "W = 0");
+    alarm_pair(0, 1, 1, 4, 2);
+    alarm_limit(32'h60, "W = 0");
+    alarm_pair(0, 96, 81, 100, 2);
+    alarm_limit(32'h3FFF, "W = 0");
+    alarm_pair(0, 16383, 127 * 127, 16384, 1);
+    alarm_limit(32'hFFFF, "W = 0");
+    alarm_pair(0, 65535, 16384, 16384, 1);
+    alarm_limit(32'h0, "W = 0");
+    alarm_pair(0, 0, 1, 16384, 1);
+
+    largest = longint'(ALARM_FULL_SQUARE) * ((1 << 10) - ALARM_HISTORY);
+    alarm_limit(32'h1, "W = 10");
+    alarm_pair(10, 1, 2047, 2048, 2);
+    alarm_limit(32'hFFFF_0060, "W = 10");
+    alarm_pair(10, 96, 99327, 99328, 2);
+    alarm_limit(32'hFFFF, "W = 10");
+    alarm_pair(10, 65535, largest, largest, 1);
+    alarm_limit(32'h0001_0000, "W = 10");
+    alarm_pair(10, 0, 2048, largest, 1);
+  endtask
+
+  // One window at W = 15, with +limit=1, 96 or 65535 (the largest sums,
+  // which never set a bit)
+  task automatic test_alarm_wide();
+    int limit;
+    longint largest;
+
+    limit = 96;
+    void'($value$plusargs("limit=%d", limit));
+    largest = longint'(ALARM_FULL_SQUARE) * ((1 << 15) - ALARM_HISTORY);
+    alarm_setup();
+    alarm_limit(32'(limit), "W = 15");
+    case (limit)
+      1: alarm_pair(15, 1, 65535, 65536, 1);
+      96: begin
+        alarm_sums(16'hAAAA, 3178495, 3178496, 15);
+        alarm_session(15, 96, 1 << 15, 16'hAAAA, "W = 15, L = 96, sums 3178495 and 3178496, aaaa above");
+        alarm_clear(16'hFFFF, "W = 15");
+      end
+      default: alarm_pair(15, limit, largest, largest, 1);
+    endcase
+  endtask
+
+  // Writes swept across one alarming comparison
+  // At W = 0 EDGE_TRACK publishes one sum over the limit (100 > 50), and
+  // EARLY_TRACK and KEPT_TRACK one each near the start of the stream. Each
+  // step issues the write one clk cycle later against the stream. Neither
+  // the write's cycle nor the publish's is fixed at the ports, so the steps
+  // are compared with each other. Writes of L (to 65,535) and of W (to 1)
+  // stop the set up to one step and no further, and from that step on they
+  // land on the comparison's edge or later. A clear that lands on that same
+  // edge must leave the bit set. We take every register-file write to act
+  // the same number of cycles after it is issued.
+  localparam int EDGE_TRACK = 6;
+  localparam int EARLY_TRACK = 9;
+  localparam int KEPT_TRACK = 12;
+  localparam int EDGE_GROUP = 12;
+  localparam int EDGE_LEVEL = 10;
+  localparam int EDGE_LIMIT = 50;
+  localparam int EDGE_GROUPS = 24;
+  localparam int EDGE_STEPS = 40;
+  localparam int EDGE_LEAD = 30;
+
+  localparam int EDGE_NONE = 0;
+  localparam int EDGE_LIMIT_WRITE = 1;
+  localparam int EDGE_WINDOW_WRITE = 2;
+  localparam int EDGE_CLEAR = 3;
+  localparam int EDGE_CLEAR_READ = 4;
+
+  function automatic string edge_name(int kind);
+    case (kind)
+      EDGE_LIMIT_WRITE: return "MSE_LIMIT write";
+      EDGE_WINDOW_WRITE: return "MSE_WINDOW write";
+      EDGE_CLEAR: return "MSE_ALARM clear";
+      EDGE_CLEAR_READ: return "MSE_ALARM clear and read";
+      default: return "no write";
+    endcase
+  endfunction
+
+  function automatic void edge_patterns();
+    for (int track = 0; track < 16; track++) begin
+      alarm_full[track] = 0;
+      alarm_tail_length[track] = 0;
+      alarm_level[track] = 0;
+    end
+    alarm_tail_length[EARLY_TRACK] = 1;
+    alarm_tail[EARLY_TRACK][0] = EDGE_LEVEL;
+    alarm_tail_length[KEPT_TRACK] = 1;
+    alarm_tail[KEPT_TRACK][0] = EDGE_LEVEL;
+    alarm_tail_length[EDGE_TRACK] = EDGE_GROUP + 1;
+    for (int group = 0; group < EDGE_GROUP; group++) begin
+      alarm_tail[EDGE_TRACK][group] = 0;
+    end
+    alarm_tail[EDGE_TRACK][EDGE_GROUP] = EDGE_LEVEL;
+  endfunction
+
+  // The stream starts on either phase of aclk, so that consecutive steps
+  // move the write by one clk cycle against the stream.
+  task automatic edge_step(int kind, int step, output logic [15:0] final_bits, output logic [15:0] read_bits,
+                           output longint probe);
+    longint start;
+    int write_response;
+    int read_response;
+    logic [31:0] data;
+    string where;
+
+    where = $sformatf("%s at step %0d", edge_name(kind), step);
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, where);
+    wait_idle(where);
+    expect_write(MSE_LIMIT_ADDRESS, 32'(EDGE_LIMIT), OKAY, where);
+    expect_write(MSE_WINDOW_ADDRESS, 32'h0, OKAY, where);
+    expect_write(MSE_ALARM_ADDRESS, 32'hFFFF, OKAY, where);
+    expect_write(CTRL_ADDRESS, CTRL_ENABLE, OKAY, where);
+    idle_cycles(8);
+    probe_track = EDGE_TRACK;
+    probe_level = 1;
+    probe_cycle = 0;
+    alarm_stream_stop = 1'b0;
+    write_response = OKAY;
+    read_response = OKAY;
+    data = '0;
+    start = 0;
+    aclk_step();
+    fork
+      begin
+        repeat (1 - step % 2) @(negedge clk);
+        start = clk_count;
+        alarm_stream(EDGE_GROUPS);
+      end
+      begin
+        repeat (1 - step % 2 + step - step % 2) @(negedge clk);
+        case (kind)
+          EDGE_LIMIT_WRITE: axi_write(MSE_LIMIT_ADDRESS, 32'hFFFF, write_response);
+          EDGE_WINDOW_WRITE: axi_write(MSE_WINDOW_ADDRESS, 32'h1, write_response);
+          EDGE_CLEAR: axi_write(MSE_ALARM_ADDRESS, 32'(1 << EDGE_TRACK), write_response);
+          EDGE_CLEAR_READ: begin
+            fork
+              axi_write(MSE_ALARM_ADDRESS, 32'((1 << EDGE_TRACK) | (1 << EARLY_TRACK)), write_response);
+              axi_read(MSE_ALARM_ADDRESS, read_response, data);
+            join
+            if (read_accept_cycle < write_accept_cycle) begin
+              fail($sformatf("%s: read accepted at aclk %0d, before the write at %0d", where, read_accept_cycle,
+                             write_accept_cycle));
+            end
+          end
+          default: ;
+        endcase
+      end
+    join
+    if (write_response != OKAY || read_response != OKAY) begin
+      fail($sformatf("%s: write %s, read %s", where, response_name(write_response), response_name(read_response)));
+    end
+    if (data[31:16] != 16'h0) begin
+      fail($sformatf("%s: MSE_ALARM read %08h", where, data));
+    end
+    read_bits = data[15:0];
+    idle_cycles(48);
+    read_register(MSE_ALARM_ADDRESS, data);
+    final_bits = data[15:0];
+    probe = probe_cycle - start;
+    probe_track = -1;
+  endtask
+
+  // Index of the single change in a sweep from its first value, or -1
+  function automatic int edge_turn(logic [EDGE_STEPS-1:0] outcome);
+    int turn;
+
+    turn = -1;
+    for (int step = 1; step < EDGE_STEPS; step++) begin
+      if (outcome[step] != outcome[step - 1]) begin
+        if (turn >= 0) begin
+          return -1;
+        end
+        turn = step;
+      end
+    end
+    return turn;
+  endfunction
+
+  task automatic test_alarm_edges();
+    logic [15:0] final_bits;
+    logic [15:0] read_bits;
+    logic [EDGE_STEPS-1:0] outcome [5];
+    logic [EDGE_STEPS-1:0] read_outcome;
+    longint probe;
+    longint reference;
+    int first;
+    int turn [5];
+    string pattern;
+    string where;
+
+    alarm_setup();
+    edge_patterns();
+    mse_model_on = 1'b0;
+
+    // Where the alarming sample falls, from a stream with no write
+    edge_step(EDGE_NONE, 0, final_bits, read_bits, reference);
+    if (final_bits != 16'((1 << EDGE_TRACK) | (1 << EARLY_TRACK) | (1 << KEPT_TRACK))) begin
+      fail($sformatf("edge stream alone sets MSE_ALARM %04h", final_bits));
+    end
+    first = (reference > EDGE_LEAD) ? int'(reference) - EDGE_LEAD : 0;
+    $display("alarm: edge sample on the detector bus %0d clk cycles into the stream, steps %0d to %0d", reference,
+             first, first + EDGE_STEPS - 1);
+
+    for (int kind = EDGE_LIMIT_WRITE; kind <= EDGE_CLEAR_READ; kind++) begin
+      pattern = "";
+      for (int step = 0; step < EDGE_STEPS; step++) begin
+        where = $sformatf("%s at step %0d", edge_name(kind), first + step);
+        edge_step(kind, first + step, final_bits, read_bits, probe);
+        if (probe != reference) begin
+          fail($sformatf("%s: edge sample %0d cycles into the stream, %0d before", where, probe, reference));
+        end
+        if (!final_bits[KEPT_TRACK]) begin
+          fail($sformatf("%s: a bit set before the write and not written is cleared (%04h)", where, final_bits));
+        end
+        if (final_bits[EARLY_TRACK] != (kind != EDGE_CLEAR_READ)) begin
+          fail($sformatf("%s: bit %0d, set long before the write, ends %0d (%04h)", where, EARLY_TRACK,
+                         final_bits[EARLY_TRACK], final_bits));
+        end
+        outcome[kind][step] = final_bits[EDGE_TRACK];
+        if (kind == EDGE_CLEAR_READ) begin
+          read_outcome[step] = read_bits[EDGE_TRACK];
+          if (read_bits[EARLY_TRACK] || !read_bits[KEPT_TRACK]) begin
+            fail($sformatf("%s: read returned %04h, the write cleared bit %0d and left bit %0d", where, read_bits,
+                           EARLY_TRACK, KEPT_TRACK));
+          end
+          if (read_bits[EDGE_TRACK] && !final_bits[EDGE_TRACK]) begin
+            fail($sformatf("%s: read bit %0d as set, but the clear took it (%04h then %04h)", where, EDGE_TRACK,
+                           read_bits, final_bits));
+          end
+        end
+        pattern = {pattern, final_bits[EDGE_TRACK] ? "S" : "."};
+      end
+      turn[kind] = edge_turn(outcome[kind]);
+      $display("alarm: %s, steps %0d to %0d (S for bit %0d set): %s", edge_name(kind), first, first + EDGE_STEPS - 1,
+               EDGE_TRACK, pattern);
+      if (turn[kind] < 0 || outcome[kind][0] != (kind >= EDGE_CLEAR)) begin
+        fail($sformatf("%s: no single change from %0d across the steps", edge_name(kind), kind >= EDGE_CLEAR));
+      end
+    end
+
+    // Same-edge rules
+    if (turn[EDGE_WINDOW_WRITE] != turn[EDGE_LIMIT_WRITE]) begin
+      fail($sformatf("L stops applying to the comparison at step %0d and W at step %0d", first + turn[EDGE_LIMIT_WRITE],
+                     first + turn[EDGE_WINDOW_WRITE]));
+    end
+    if (turn[EDGE_CLEAR] != turn[EDGE_LIMIT_WRITE] + 1) begin
+      fail($sformatf("a clear on the comparison's edge (step %0d) leaves bit %0d %s; the clear first fails at step %0d",
+                     first + turn[EDGE_LIMIT_WRITE], EDGE_TRACK,
+                     outcome[EDGE_CLEAR][turn[EDGE_LIMIT_WRITE]] ? "set" : "clear", first + turn[EDGE_CLEAR]));
+    end
+    if (outcome[EDGE_CLEAR_READ] != outcome[EDGE_CLEAR]) begin
+      fail("a clear with a read in the same cycle ends differently from a clear alone");
+    end
+    pattern = "";
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      pattern = {pattern, read_outcome[step] ? "S" : "."};
+    end
+    $display("alarm: MSE_ALARM read with the clear, steps %0d to %0d (S for bit %0d read set): %s", first,
+             first + EDGE_STEPS - 1, EDGE_TRACK, pattern);
+    if (turn[EDGE_LIMIT_WRITE] >= 0 && !read_outcome[turn[EDGE_LIMIT_WRITE]]) begin
+      fail($sformatf("a read with a clear on the publish's comparison edge (step %0d) returned bit %0d clear",
+                     first + turn[EDGE_LIMIT_WRITE], EDGE_TRACK));
+    end
+
+    alarm_window_change();
+  endtask
+
+  // MSE_WINDOW written in mid-window
+  // Every track at e^2 = 16 and L = 16. A full window sums 16 x 2^W, under
+  // the threshold 17 x 2^W - 1 at every W, so only a window that the write
+  // cuts can set a bit. The write lands about half-way through every
+  // track's window at W = 10, so each track's next sample publishes the sum
+  // of all its samples since the window began, some 500 of them, and that
+  // sum must set the track's bit against the threshold of W = 4 (271).
+  // MSE[0] and MSE[15] are polled often enough to see every value that they
+  // publish.
+  localparam int CHANGE_LEVEL = 4;
+  localparam int CHANGE_SQUARE = CHANGE_LEVEL * CHANGE_LEVEL;
+  localparam int CHANGE_LIMIT = 16;
+  localparam int CHANGE_POLLS = 120;
+  localparam int CHANGE_REACH = 64;
+  localparam longint CHANGE_FULL = 16 * CHANGE_SQUARE;
+
+  task automatic alarm_window_change();
+    longint values [2][$];
+    int issued [2];
+    int samples;
+    logic [31:0] data;
+    longint previous;
+    string text;
+    string where;
+
+    where = "MSE_WINDOW from 10 to 4 in mid-window";
+    alarm_levels(16'h0, CHANGE_LEVEL, CHANGE_LEVEL);
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, where);
+    wait_idle(where);
+    alarm_limit(32'(CHANGE_LIMIT), where);
+    alarm_expected = 16'hFFFF;
+    alarm_clear(16'hFFFF, where);
+    expect_write(MSE_WINDOW_ADDRESS, 32'd10, OKAY, where);
+    mse_window = 10;
+    mse_model_on = 1'b1;
+    for (int track = 0; track < 16; track++) begin
+      mse_seen[track] = 1'b0;
+    end
+    enable_channel(32'h0, where);
+    alarm_stream_stop = 1'b0;
+    fork
+      alarm_stream(1 << 20);
+      begin
+        // One full window at W = 10, then half of the next
+        repeat (4 * (1024 + 512)) @(negedge clk);
+        check_mse(0, {where, ", first window"});
+        check_mse(15, {where, ", first window"});
+        previous = mse_published[0];
+        expect_alarm({where, ", before the write"});
+        issued = '{mse_count[0], mse_count[15]};
+        expect_write(MSE_WINDOW_ADDRESS, 32'd4, OKAY, where);
+        mse_model_on = 1'b0;
+
+        // Every value published after the write, until both show a full window at W = 4
+        for (int poll = 0; poll < CHANGE_POLLS; poll++) begin
+          for (int index = 0; index < 2; index++) begin
+            read_register(MSE_ADDRESS + 12'(60 * index), data);
+            if (values[index].size() == 0 || values[index][values[index].size() - 1] != longint'(data)) begin
+              values[index].push_back(longint'(data));
+            end
+          end
+          if (values[0][values[0].size() - 1] == CHANGE_FULL && values[1][values[1].size() - 1] == CHANGE_FULL) begin
+            break;
+          end
+        end
+
+        // The cut window holds every sample since it began
+        for (int index = 0; index < 2; index++) begin
+          text = "";
+          for (int i = 0; i < values[index].size(); i++) begin
+            text = {text, $sformatf(" %0d", values[index][i])};
+          end
+          $display("alarm: %s, MSE[%0d] after the write (%0d samples into the window when issued):%s", where,
+                   15 * index, issued[index], text);
+          if (values[index].size() > 0 && values[index][0] == previous) begin
+            values[index].pop_front();
+          end
+          if (values[index].size() != 2 || values[index][1] != CHANGE_FULL) begin
+            fail($sformatf("%s: MSE[%0d] shows%s, not one cut window and then full windows of 16 samples (%0d)",
+                           where, 15 * index, text, CHANGE_FULL));
+          end else begin
+            samples = int'(values[index][0] / CHANGE_SQUARE);
+            if (values[index][0] % CHANGE_SQUARE != 0 || samples <= issued[index]
+                || samples > issued[index] + CHANGE_REACH) begin
+              fail($sformatf("%s: MSE[%0d] cut window sums %0d, not %0d times %0d samples from %0d to %0d", where,
+                             15 * index, values[index][0], CHANGE_SQUARE, CHANGE_SQUARE, issued[index] + 1,
+                             issued[index] + CHANGE_REACH));
+            end
+          end
+        end
+        alarm_expected = 16'hFFFF;
+        expect_alarm({where, ", after the cut window"});
+
+        // Cleared after a full window at the new W, and full windows leave it clear
+        repeat (4 * 16) @(negedge clk);
+        alarm_clear(16'hFFFF, where);
+        repeat (4 * 40) @(negedge clk);
+        expect_alarm({where, ", full windows at W = 4"});
+        alarm_stream_stop = 1'b1;
+      end
+    join
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, where);
+    wait_idle(where);
+  endtask
+
+  // Each reset alone in traffic
+  // W = 0 and L about 50, so every valid sample is a window of its own:
+  // tracks at level 10 publish 100 and set their bits, tracks at 2 publish
+  // 4 and never do. A bit is cleared only while its track is at 2, so no
+  // publish races the clear. In the first cycle after each reset, disable
+  // or enable ends, a write of one alarm register and a read of the other
+  // are presented together. Every limit written keeps 4 under it and 100
+  // over it.
+  localparam logic [15:0] RESET_MASK = 16'h3C96;
+  localparam logic [15:0] RESET_SOME = 16'h0412;
+  localparam int RESET_TRACK = 4;
+  localparam int RESET_UNDER = 2;
+  localparam int RESET_OVER = 10;
+  localparam int RESET_SETTLE = 80;
+  localparam int RESET_LEAD = 20;
+  localparam int RESET_FALL = 8;
+
+  task automatic pulse_port_reset();
+    aresetn = 1'b0;
+    repeat (6) @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  // Write one register and read the other in the same cycle
+  task automatic alarm_both(logic [11:0] write_address, logic [31:0] write_data, logic [11:0] read_address,
+                            string where, output logic [31:0] data);
+    int write_response;
+    int read_response;
+
+    fork
+      axi_write(write_address, write_data, write_response);
+      axi_read(read_address, read_response, data);
+    join
+    if (write_response != OKAY || read_response != OKAY) begin
+      fail($sformatf("%s: write of %03h answered %s, read of %03h %s", where, write_address,
+                     response_name(write_response), read_address, response_name(read_response)));
+    end
+    if (read_accept_cycle < write_accept_cycle) begin
+      fail($sformatf("%s: read accepted at aclk %0d, before the write at %0d", where, read_accept_cycle,
+                     write_accept_cycle));
+    end
+  endtask
+
+  task automatic alarm_tracks(logic [15:0] over, int cycles);
+    alarm_levels(over, RESET_UNDER, RESET_OVER);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic test_alarm_resets();
+    int response;
+    int first_response;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    longint accept_cycle;
+    string where;
+
+    alarm_setup();
+    alarm_levels(RESET_MASK, RESET_UNDER, RESET_OVER);
+    alarm_limit(32'd50, "reset setup");
+    expect_write(MSE_WINDOW_ADDRESS, 32'h0, OKAY, "reset setup");
+    expect_write(CTRL_ADDRESS, CTRL_ENABLE, OKAY, "reset setup");
+    alarm_stream_stop = 1'b0;
+    fork
+      alarm_stream(1 << 20);
+      begin
+        repeat (100) @(negedge clk);
+        alarm_expected = RESET_MASK;
+        expect_alarm("stream running");
+        alarm_tracks(16'h0, RESET_SETTLE);
+        expect_alarm("stream running under the limit");
+
+        // aresetn under a read of MSE_ALARM keeps both registers
+        where = "first cycle after aresetn";
+        @(negedge clk);
+        fork
+          axi_read(MSE_ALARM_ADDRESS, response, data);
+          begin
+            repeat (3) @(negedge clk);
+            pulse_port_reset();
+            alarm_both(MSE_LIMIT_ADDRESS, 32'd60, MSE_ALARM_ADDRESS, where, first_data);
+          end
+        join
+        if (response != OKAY && response != ABORTED) begin
+          fail($sformatf("read of MSE_ALARM under aresetn answered %s", response_name(response)));
+        end
+        if (response == OKAY && data != 32'(RESET_MASK)) begin
+          fail($sformatf("read of MSE_ALARM under aresetn returned %08h", data));
+        end
+        if (first_data != 32'(RESET_MASK)) begin
+          fail($sformatf("%s: MSE_ALARM %08h, expected %08h", where, first_data, RESET_MASK));
+        end
+        expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'd60, '1, "after aresetn, MSE_LIMIT");
+        expect_alarm("after aresetn");
+
+        // Comparisons go on after aresetn
+        alarm_clear(16'(1 << RESET_TRACK), "after aresetn");
+        alarm_tracks(16'(1 << RESET_TRACK), RESET_SETTLE);
+        alarm_expected = RESET_MASK;
+        expect_alarm("publish after aresetn");
+        alarm_tracks(16'h0, RESET_SETTLE);
+
+        // aresetn under a write of MSE_LIMIT, which may or may not land
+        where = "first cycle after aresetn under a write";
+        @(negedge clk);
+        fork
+          axi_write(MSE_LIMIT_ADDRESS, 32'd61, response);
+          begin
+            repeat (2) @(negedge clk);
+            pulse_port_reset();
+            alarm_both(MSE_ALARM_ADDRESS, 32'(RESET_SOME), MSE_LIMIT_ADDRESS, where, first_data);
+          end
+        join
+        if (response != OKAY && response != ABORTED) begin
+          fail($sformatf("write of MSE_LIMIT under aresetn answered %s", response_name(response)));
+        end
+        if ((first_data != 32'd60 && first_data != 32'd61) || (response == OKAY && first_data != 32'd61)) begin
+          fail($sformatf("%s: MSE_LIMIT %08h after a write answered %s", where, first_data, response_name(response)));
+        end
+        $display("alarm: write of MSE_LIMIT under aresetn answered %s, MSE_LIMIT reads %0d", response_name(response),
+                 first_data);
+        alarm_expected = RESET_MASK & ~RESET_SOME;
+        expect_alarm(where);
+
+        // Disable in traffic. The cleared tracks go over RESET_LEAD cycles
+        // before the write is issued. A detector-bus sample is its track's
+        // input from three groups earlier, so their first samples over the
+        // limit leave the channel only after ENABLE has fallen, while it
+        // drains, and those sums must set the bits. ENABLE falls within
+        // about four clk cycles of the write's acceptance, and aclk_count
+        // counts every other clk edge.
+        where = "first cycle after the disable";
+        probe_track = RESET_TRACK;
+        probe_level = RESET_OVER;
+        probe_first = 0;
+        probe_cycle = 0;
+        alarm_tracks(RESET_MASK, RESET_LEAD);
+        expect_write(CTRL_ADDRESS, 32'h0, OKAY, "disable in traffic");
+        accept_cycle = 2 * write_accept_cycle;
+        alarm_both(MSE_LIMIT_ADDRESS, 32'd62, MSE_ALARM_ADDRESS, where, first_data);
+        if ((first_data[15:0] & ~RESET_SOME) != (RESET_MASK & ~RESET_SOME)
+            || (first_data & ~32'(RESET_MASK)) != 0) begin
+          fail($sformatf("%s: MSE_ALARM %08h, expected %04h with any of %04h", where, first_data,
+                         RESET_MASK & ~RESET_SOME, RESET_SOME));
+        end
+        wait_idle(where);
+        $display("alarm: track %0d over the limit on the detector bus %0d to %0d clk cycles after the disable",
+                 RESET_TRACK, probe_first - accept_cycle, probe_cycle - accept_cycle);
+        if (probe_first == 0 || probe_first < accept_cycle + RESET_FALL) begin
+          fail($sformatf("disable in traffic: track %0d over the limit from clk %0d, not %0d after acceptance at %0d",
+                         RESET_TRACK, probe_first, RESET_FALL, accept_cycle));
+        end
+        probe_track = -1;
+        alarm_expected = RESET_MASK;
+        expect_alarm("drained after the disable");
+        expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'd62, '1, "after the disable, MSE_LIMIT");
+        expect_read(MSE_ADDRESS + 12'(4 * RESET_TRACK), OKAY, 32'(RESET_OVER * RESET_OVER), '1,
+                    "after the disable, last sum");
+
+        // The monitors' clear at enable, with MSE[t] holding sums over the
+        // limit whose bits were cleared. The clear is no publish, so those
+        // bits stay clear until the tracks publish over the limit again.
+        where = "first cycle after the enable";
+        alarm_tracks(16'h0, 8);
+        alarm_clear(RESET_SOME, "before the enable");
+        expect_write(CTRL_ADDRESS, CTRL_ENABLE, OKAY, "enable in traffic");
+        alarm_both(MSE_LIMIT_ADDRESS, 32'd50, MSE_ALARM_ADDRESS, where, first_data);
+        if (first_data != 32'(RESET_MASK & ~RESET_SOME)) begin
+          fail($sformatf("%s: MSE_ALARM %08h, expected %08h", where, first_data, RESET_MASK & ~RESET_SOME));
+        end
+        repeat (RESET_SETTLE) @(negedge clk);
+        expect_alarm("after the enable, under the limit");
+        expect_read(MSE_ADDRESS + 12'(4 * RESET_TRACK), OKAY, 32'(RESET_UNDER * RESET_UNDER), '1,
+                    "after the enable, next sum");
+        alarm_tracks(RESET_SOME, RESET_SETTLE);
+        alarm_expected = RESET_MASK;
+        expect_alarm("after the enable, over the limit");
+        alarm_tracks(16'h0, RESET_SETTLE);
+
+        // rst_n clears both
+        where = "first cycle after rst_n";
+        rst_n = 1'b0;
+        repeat (12) @(negedge clk);
+        rst_n = 1'b1;
+        alarm_both(MSE_LIMIT_ADDRESS, 32'd48, MSE_ALARM_ADDRESS, where, first_data);
+        if (first_data != 32'h0) begin
+          fail($sformatf("%s: MSE_ALARM %08h, expected 0", where, first_data));
+        end
+        alarm_expected = '0;
+        expect_read(MSE_LIMIT_ADDRESS, OKAY, 32'd48, '1, "after rst_n, MSE_LIMIT");
+        expect_alarm("after rst_n");
+
+        // With L at 0 nothing sets, in traffic
+        alarm_limit(32'h0, "L = 0 in traffic");
+        expect_write(CTRL_ADDRESS, CTRL_ENABLE, OKAY, "enable after rst_n");
+        alarm_tracks(RESET_MASK, 100);
+        expect_alarm("L = 0 in traffic");
+        alarm_limit(32'd50, "armed again after rst_n");
+        repeat (RESET_SETTLE) @(negedge clk);
+        alarm_expected = RESET_MASK;
+        expect_alarm("armed again after rst_n");
+        alarm_tracks(16'h0, RESET_SETTLE);
+
+        // rst_n again, the other register read first
+        where = "first cycle after the second rst_n";
+        rst_n = 1'b0;
+        repeat (12) @(negedge clk);
+        rst_n = 1'b1;
+        alarm_both(MSE_ALARM_ADDRESS, 32'hFFFF, MSE_LIMIT_ADDRESS, where, first_data);
+        if (first_data != 32'h0) begin
+          fail($sformatf("%s: MSE_LIMIT %08h, expected 0", where, first_data));
+        end
+        alarm_expected = '0;
+        expect_alarm("after the second rst_n");
+        alarm_stream_stop = 1'b1;
+      end
+    join
+  endtask
+
   // Run
+  string second_test = "";
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -2436,7 +3733,7 @@ module yotei_tb;
     $display("yotei_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     reset_all();
     case (test_name)
-      "workload", "delays", "gaps", "rowswap": run_case(test_name);
+      "workload", "delays", "gaps", "rowswap", "rowswitch", "oddgaps": run_case(test_name);
       "converge": begin
         run_case("converge");
         test_saturation();
@@ -2453,8 +3750,32 @@ module yotei_tb;
       "shift": test_shift();
       "tap": test_tap();
       "arbitration": test_arbitration();
+      "axi_reset": test_port_reset_states();
+      "core_reset_port": test_core_reset_port();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("alarm=%s", alarm_phase)) begin
+      case (alarm_phase)
+        "thresholds": test_alarm_thresholds();
+        "wide": test_alarm_wide();
+        "edges": test_alarm_edges();
+        "resets": test_alarm_resets();
+        default: fail($sformatf("unknown alarm phase %s", alarm_phase));
+      endcase
+    end
+
+    // A second test in the same run, after a core reset
+    if ($value$plusargs("also=%s", second_test)) begin
+      $display("yotei_tb: then test %s", second_test);
+      pulse_core_reset(8);
+      idle_cycles(8);
+      case (second_test)
+        "rowswitch", "oddgaps": run_case(second_test);
+        "axi_reset": test_port_reset_states();
+        "core_reset_port": test_core_reset_port();
+        default: fail($sformatf("unknown test %s", second_test));
+      endcase
+    end
     idle_cycles(16);
     if (failures == 0) begin
       $display("BENCH PASS");

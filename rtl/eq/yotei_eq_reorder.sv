@@ -1,9 +1,10 @@
 // Frame reorder buffer and slot dispatch.
 // Samples arrive as A0 A1 A2 A3 B0 B1 B2 B3 and leave as the pairs A0 B0 A1 B1
 // A2 B2 A3 B3 in eight consecutive slots, starting the cycle after B3 lands.
-// The next frame's A samples can arrive while the current one is still being
-// dispatched, so the A entries are double buffered. A B entry is read at
-// least one cycle before the next frame can overwrite it, so B has one bank.
+// A frame that would start an odd number of cycles after one whose write-backs
+// are still due waits one cycle, so the coefficient bank's reads and writes
+// never meet whatever gaps lie between the groups. The next frame can fill
+// while one waits, so both the A and the B entries are double buffered.
 module yotei_eq_reorder (
   input  logic        clk,
   input  logic        rst_n,
@@ -59,8 +60,8 @@ module yotei_eq_reorder (
 
   // Sample entries
   logic [15:0] a_entry [2][4];
-  logic [15:0] b_entry [4];
-  logic [5:0]  b_bin [4];
+  logic [15:0] b_entry [2][4];
+  logic [5:0]  b_bin [2][4];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_a_bank
     for (genvar track = 0; track < 4; track++) begin : g_a_track
@@ -83,48 +84,70 @@ module yotei_eq_reorder (
     end
   end
 
-  for (genvar track = 0; track < 4; track++) begin : g_b_track
-    logic entry_clk;
+  for (genvar bank = 0; bank < 2; bank++) begin : g_b_bank
+    for (genvar track = 0; track < 4; track++) begin : g_b_track
+      logic entry_clk;
 
-    yotei_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take && write_index == 3'(track + 4)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+      yotei_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take && write_index == 3'(track + 4) && write_bank == 1'(bank)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    logic [15:0] entry_q;
-    logic [5:0]  bin_q;
+      logic [15:0] entry_q;
+      logic [5:0]  bin_q;
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= in_data;
-      bin_q <= in_bin;
+      always_ff @(posedge entry_clk) begin
+        entry_q <= in_data;
+        bin_q <= in_bin;
+      end
+
+      assign b_entry[bank][track] = entry_q;
+      assign b_bin[bank][track] = bin_q;
     end
-
-    assign b_entry[track] = entry_q;
-    assign b_bin[track] = bin_q;
   end
 
   // Dispatch
+  // start_age counts the cycles since the last frame started, up to 15. The
+  // last write-back of a frame is at its slot 13, so a frame done at an even
+  // age up to 12 would start an odd number of cycles after a frame whose
+  // write-backs can still meet its reads, and it waits a cycle. write_bank
+  // has toggled by then, so the waiting frame's bank is its inverse.
+  logic [3:0] start_age;
+  logic       start_now;
+  logic       start_waiting;
   logic       dispatch_active;
   logic [2:0] dispatch_slot;
   logic       dispatch_bank;
   logic [1:0] dispatch_track;
   logic       frame_next;
 
+  assign start_now = frame_done && !(start_age <= 4'd12 && !start_age[0]);
   assign frame_next = dispatch_active && dispatch_slot != 3'd7;
   assign dispatch_track = dispatch_slot[2:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_age <= 4'd15;
+      start_waiting <= 1'b0;
       dispatch_active <= 1'b0;
       dispatch_slot <= 3'd0;
       dispatch_bank <= 1'b0;
     end else begin
-      dispatch_active <= frame_done || frame_next;
-      if (frame_done) begin
+      start_waiting <= frame_done && !start_now;
+      dispatch_active <= start_now || start_waiting || frame_next;
+      if (start_now || start_waiting) begin
+        start_age <= 4'd0;
+      end else if (start_age != 4'd15) begin
+        start_age <= start_age + 4'd1;
+      end
+      if (start_now) begin
         dispatch_slot <= 3'd0;
         dispatch_bank <= write_bank;
+      end else if (start_waiting) begin
+        dispatch_slot <= 3'd0;
+        dispatch_bank <= !write_bank;
       end else if (dispatch_active) begin
         dispatch_slot <= dispatch_slot + 3'd1;
       end
@@ -145,7 +168,7 @@ module yotei_eq_reorder (
 
   always_ff @(posedge clk) begin
     if (dispatch_slot[0]) begin
-      slot_sample <= b_entry[dispatch_track];
+      slot_sample <= b_entry[dispatch_bank][dispatch_track];
     end else begin
       slot_sample <= a_entry[dispatch_bank][dispatch_track];
     end
@@ -155,8 +178,8 @@ module yotei_eq_reorder (
   // dispatched, with the bin that arrived with sample B.
   assign read_request = dispatch_active && !dispatch_slot[0];
   assign read_track = dispatch_track;
-  assign read_bin = b_bin[dispatch_track];
+  assign read_bin = b_bin[dispatch_bank][dispatch_track];
 
-  assign dispatching = dispatch_active;
+  assign dispatching = dispatch_active || start_waiting;
 
 endmodule

@@ -6,7 +6,6 @@
 module yotei_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
-  input  logic        reset_early_n,
   input  logic        core_ready,
 
   input  logic [11:2] s_axi_awaddr,
@@ -80,9 +79,6 @@ module yotei_axi_slave (
   // A completion left over from before an aresetn is still seen as busy.
   assign can_accept = core_ready && !register_busy && !acknowledge;
 
-  // The synchronized reset reaches the flops three edges after the pin, so
-  // the handshake is cleared one edge earlier from the synchronizer's own
-  // output. Valid then falls at the second edge that sees aresetn low.
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -98,14 +94,6 @@ module yotei_axi_slave (
       request_write <= 1'b0;
       request_address <= '0;
       request_data <= '0;
-    end else if (!reset_early_n) begin
-      state <= IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-      request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin

@@ -70,21 +70,29 @@ module yotei_delay_line (
   end
 
   // Group tracking
+  // A group is taken only if enable was already high in its phase-0 cycle.
+  // The write that sets ENABLE can change LEAD_ROW on the same edge, and a
+  // group whose first phases were split by the old row must not be used.
   logic       group_live;
+  logic       group_enabled;
   logic [1:0] last_phase;
   logic       in_sequence;
   logic       group_complete;
 
   assign group_first = smp_valid_q && (smp_phase_q == 2'd0);
   assign in_sequence = group_first || (smp_valid_q && group_live && (smp_phase_q == last_phase + 2'd1));
-  assign group_complete = in_sequence && (smp_phase_q == 2'd3);
+  assign group_complete = in_sequence && (smp_phase_q == 2'd3) && group_enabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_live <= 1'b0;
+      group_enabled <= 1'b0;
       last_phase <= 2'd0;
     end else begin
       group_live <= in_sequence && (smp_phase_q != 2'd3);
+      if (group_first) begin
+        group_enabled <= enable;
+      end
       last_phase <= smp_phase_q;
     end
   end

@@ -12,8 +12,11 @@ module yotei_mse_monitor (
   input  logic [6:0]   target,
   input  logic [3:0]   window,
   input  logic         clear,
+  input  logic [30:0]  threshold,
+  input  logic         limit_set,
 
-  output logic [127:0] mse
+  output logic [127:0] mse,
+  output logic [3:0]   alarm_set
 );
 
   // Error magnitude
@@ -64,6 +67,8 @@ module yotei_mse_monitor (
   logic         window_end;
 
   logic [30:0]  accumulator_selected;
+  logic [3:0]   publish_flags;
+  logic [123:0] publisheds;
   logic [14:0]  count_selected;
 
   always_comb begin
@@ -130,6 +135,36 @@ module yotei_mse_monitor (
     end
 
     assign mse[32 * k +: 32] = {1'b0, published};
+
+    // Publish flag for the alarm compare
+    logic publish_flag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        publish_flag <= 1'b0;
+      end else begin
+        publish_flag <= hit && window_end && !clear;
+      end
+    end
+
+    assign publish_flags[k] = publish_flag;
+    assign publisheds[31 * k +: 31] = published;
   end
+
+  // Alarm compare
+  // A lane publishes at most one track a cycle, and its sum is compared in
+  // the next cycle, so the compare adds nothing to the accumulate path.
+  logic [30:0] published_selected;
+
+  always_comb begin
+    published_selected = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (publish_flags[k]) begin
+        published_selected = published_selected | publisheds[31 * k +: 31];
+      end
+    end
+  end
+
+  assign alarm_set = (limit_set && (published_selected > threshold)) ? publish_flags : 4'b0000;
 
 endmodule

@@ -34,6 +34,9 @@ module yotei_register_file #(
   input  logic         delay_filled,
   input  logic [3:0]   partition_drained,
   input  logic [511:0] mse,
+  input  logic [15:0]  mse_alarm_set,
+  output logic [30:0]  mse_threshold,
+  output logic         mse_limit_set,
   output logic         channel_idle,
 
   output logic         mbist_register_start,
@@ -65,6 +68,8 @@ module yotei_register_file #(
   localparam logic [9:0] ADDRESS_MBIST_STATUS = 10'd10;
   localparam logic [9:0] ADDRESS_WIN_ADDR = 10'd12;
   localparam logic [9:0] ADDRESS_WIN_DATA = 10'd13;
+  localparam logic [9:0] ADDRESS_MSE_LIMIT = 10'd14;
+  localparam logic [9:0] ADDRESS_MSE_ALARM = 10'd15;
   localparam logic [5:0] BLOCK_CAL = 6'h04;
   localparam logic [5:0] BLOCK_MSE = 6'h08;
 
@@ -198,6 +203,61 @@ module yotei_register_file #(
       end
     endcase
   end
+
+  // MSE alarm
+  // The alarm's read data and its two addresses come in after the read
+  // multiplexer and the action decode, so the multiplexer keeps its arms.
+  logic        alarm_decode;
+  logic        limit_write;
+  logic        window_write;
+  logic [15:0] alarm_clear;
+  logic [15:0] limit_next;
+  logic [3:0]  window_next;
+  logic [31:0] threshold_next;
+  logic [15:0] mse_limit;
+  logic [15:0] mse_alarm;
+
+  logic        alarm_access;
+  logic [15:0] alarm_read_data;
+
+  assign alarm_decode = (state == DECODE) && reset_early_n;
+  assign alarm_access = alarm_decode && (op_index == ADDRESS_MSE_LIMIT || op_index == ADDRESS_MSE_ALARM);
+  assign limit_write = alarm_decode && op_write && (op_index == ADDRESS_MSE_LIMIT);
+  assign window_write = alarm_decode && op_write && (op_index == ADDRESS_MSE_WINDOW);
+  assign alarm_clear = (alarm_decode && op_write && (op_index == ADDRESS_MSE_ALARM)) ? op_data : 16'h0000;
+
+  always_comb begin
+    alarm_read_data = '0;
+    if (alarm_decode && !op_write) begin
+      case (op_index)
+        ADDRESS_STATUS:    alarm_read_data[4] = |mse_alarm;
+        ADDRESS_MSE_LIMIT: alarm_read_data = mse_limit;
+        ADDRESS_MSE_ALARM: alarm_read_data = mse_alarm;
+        default: ;
+      endcase
+    end
+  end
+
+  // Threshold L x 2^W + 2^W - 1, formed as L shifted up with W ones below
+  // it. It follows a write of L or W on the same edge, so each comparison
+  // uses L and W as they are at its own edge.
+  assign limit_next = limit_write ? op_data : mse_limit;
+  assign window_next = window_write ? op_data[3:0] : mse_window;
+  assign threshold_next = (32'(limit_next) << window_next) | ~(32'hFFFF_FFFF << window_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mse_limit <= '0;
+      mse_threshold <= '0;
+      mse_alarm <= '0;
+    end else begin
+      mse_limit <= limit_next;
+      mse_threshold <= threshold_next[30:0];
+      mse_alarm <= mse_alarm_set | (mse_alarm & ~alarm_clear);
+    end
+  end
+
+  assign mse_limit_set = (mse_limit != 16'h0000);
 
   // Outcome of a decoded transfer
   typedef enum logic [2:0] {
@@ -357,17 +417,17 @@ module yotei_register_file #(
 
           DECODE: begin
             acknowledge_error <= 1'b0;
-            acknowledge_data <= '0;
+            acknowledge_data <= {16'h0000, alarm_read_data};
             loop_second <= (op_index == ADDRESS_LOOP);
             case (action)
               DO_ERROR: begin
                 acknowledge <= 1'b1;
-                acknowledge_error <= 1'b1;
+                acknowledge_error <= !alarm_access;
                 state <= ACK;
               end
               DO_REPLY: begin
                 acknowledge <= 1'b1;
-                acknowledge_data <= read_value;
+                acknowledge_data <= read_value | {16'h0000, alarm_read_data};
                 state <= ACK;
               end
               DO_LOCAL, DO_START: begin

@@ -83,16 +83,22 @@ module yotei_top (
   end
 
   // Resets
+  // The AXI slave is reset straight from the aresetn synchronizer, so its
+  // outputs fall at the second aclk edge that samples aresetn low. It takes
+  // the core's reset state from the clk side, since both clocks are
+  // synchronous. A ready raised on an aclk edge lasts until the next one, so
+  // none is raised within two clk cycles of the core reset taking effect.
+  logic core_sync_n;
   logic core_early_n;
   logic core_rst_n;
-  logic axi_early_n;
-  logic axi_rst_n;
+  logic axi_sync_n;
   logic core_ready;
 
   yotei_reset_sync u_core_reset (
     .clk           (clk_top),
     .rst_n_in      (rst_n),
     .scan_mode     (scan_mode),
+    .reset_sync_n  (core_sync_n),
     .reset_early_n (core_early_n),
     .rst_n_out     (core_rst_n)
   );
@@ -101,16 +107,12 @@ module yotei_top (
     .clk           (aclk_top),
     .rst_n_in      (aresetn),
     .scan_mode     (scan_mode),
-    .reset_early_n (axi_early_n),
-    .rst_n_out     (axi_rst_n)
+    .reset_sync_n  (axi_sync_n),
+    .reset_early_n (),
+    .rst_n_out     ()
   );
 
-  yotei_sync u_core_ready_sync (
-    .clk   (aclk_top),
-    .rst_n (axi_rst_n),
-    .d     (core_rst_n),
-    .q     (core_ready)
-  );
+  assign core_ready = core_sync_n && core_early_n;
 
   // Register port
   logic        request;
@@ -124,8 +126,7 @@ module yotei_top (
 
   yotei_axi_slave u_axi_slave (
     .aclk              (aclk_top),
-    .rst_n             (axi_rst_n),
-    .reset_early_n     (axi_early_n),
+    .rst_n             (axi_sync_n),
     .core_ready        (core_ready),
     .s_axi_awaddr      (s_axi_awaddr[11:2]),
     .s_axi_awvalid     (s_axi_awvalid),
@@ -165,6 +166,9 @@ module yotei_top (
   logic         delay_filled;
   logic [3:0]   partition_drained;
   logic [511:0] mse;
+  logic [15:0]  mse_alarm_set;
+  logic [30:0]  mse_threshold;
+  logic         mse_limit_set;
   logic         channel_idle;
   logic         access_active;
   logic         mbist_register_start;
@@ -204,6 +208,9 @@ module yotei_top (
     .delay_filled         (delay_filled),
     .partition_drained    (partition_drained),
     .mse                  (mse),
+    .mse_alarm_set        (mse_alarm_set),
+    .mse_threshold        (mse_threshold),
+    .mse_limit_set        (mse_limit_set),
     .channel_idle         (channel_idle),
     .mbist_register_start (mbist_register_start),
     .mbist_busy           (mbist_busy),
@@ -479,21 +486,26 @@ module yotei_top (
 
   // Error monitors, track 4k + p on lane p
   logic [127:0] lane_mse [4];
+  logic [3:0]   lane_alarm_set [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_mse
     yotei_mse_monitor u_mse (
-      .clk     (clk_top),
-      .rst_n   (core_rst_n),
-      .scan_en (scan_en),
-      .lane    (det_data[12 * p +: 12]),
-      .target  (target),
-      .window  (mse_window),
-      .clear   (enable_rise),
-      .mse     (lane_mse[p])
+      .clk       (clk_top),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .lane      (det_data[12 * p +: 12]),
+      .target    (target),
+      .window    (mse_window),
+      .clear     (enable_rise),
+      .threshold (mse_threshold),
+      .limit_set (mse_limit_set),
+      .mse       (lane_mse[p]),
+      .alarm_set (lane_alarm_set[p])
     );
 
     for (genvar k = 0; k < 4; k++) begin : g_track
       assign mse[32 * (4 * k + p) +: 32] = lane_mse[p][32 * k +: 32];
+      assign mse_alarm_set[4 * k + p] = lane_alarm_set[p][k];
     end
   end
 
