@@ -52,17 +52,17 @@
     "instance": "dut.u_eq0",
     "plusargs": [
       "+test=workload",
-      "+test=converge",
+      "+test=converge +also=rowswitch",
       "+test=offsets",
       "+test=delays",
       "+test=gaps",
       "+test=rowswap",
       "+test=resets",
-      "+test=window",
-      "+test=mbist",
+      "+test=window +also=axi_reset",
+      "+test=mbist +also=oddgaps",
       "+test=shift",
       "+test=tap",
-      "+test=arbitration"
+      "+test=arbitration +also=core_reset_port"
     ],
     "timescale": "1ns/1ps"
   },

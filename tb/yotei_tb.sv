@@ -3723,6 +3723,129 @@ module yotei_tb;
     join
   endtask
 
+  // Frame starts on the detector bus
+  // Every valid word of a lane is counted, so word 8k is the first slot of
+  // frame k. The loop is off, so no slot is skipped.
+  localparam int SPACING_FRAMES = 40;
+
+  bit     frame_watch = 1'b0;
+  int     frame_words [4];
+  longint frame_first [4][SPACING_FRAMES];
+
+  always @(negedge clk) begin
+    logic [11:0] lane_word;
+
+    if (frame_watch && !scan_mode) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_word = det_data[12*lane +: 12];
+        if (lane_word[11]) begin
+          if (int'(lane_word[10:9]) != (frame_words[lane] % 8) / 2) begin
+            fail($sformatf("lane %0d slot %0d of frame %0d carries track %0d", lane, frame_words[lane] % 8,
+                           frame_words[lane] / 8, lane_word[10:9]));
+          end
+          if (frame_words[lane] % 8 == 0 && frame_words[lane] / 8 < SPACING_FRAMES) begin
+            frame_first[lane][frame_words[lane] / 8] = clk_count;
+          end
+          frame_words[lane]++;
+        end
+      end
+    end
+  end
+
+  // One valid group after some idle cycles, returning the cycle in which
+  // its phase 3 is on the bus
+  task automatic send_group(int idle, output longint phase3_cycle);
+    repeat (idle) begin
+      @(negedge clk);
+      drive_idle_bus();
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      @(negedge clk);
+      smp_valid = 1'b1;
+      smp_phase = 2'(phase);
+      smp_data = {$urandom, $urandom};
+      servo_valid = 1'b0;
+    end
+    phase3_cycle = clk_count;
+  endtask
+
+  // Cycles from each frame's B3 to the next one's at the ports, the idle
+  // cycles split between the gaps before groups A and B. A frame that waits
+  // brings the next one a cycle closer to it, so a run of 8 after a waiting
+  // frame keeps waiting.
+  localparam int SPACING_STEPS = 34;
+  localparam int SPACING_STEP [SPACING_STEPS] = '{40, 8, 9, 8, 8, 10, 9, 11, 13, 13, 15, 15, 14, 16, 17, 18,
+                                                  19, 20, 21, 11, 15, 9, 14, 8, 13, 16, 64, 12, 10, 9, 17,
+                                                  33, 8, 8};
+
+  task automatic test_frame_spacing();
+    longint b3 [SPACING_STEPS];
+    longint start;
+    longint base;
+    longint unused;
+    int idle;
+    int spacing;
+    int waits;
+
+    enable_channel(32'h0, "frame spacing");
+    for (int lane = 0; lane < 4; lane++) begin
+      frame_words[lane] = 0;
+    end
+    frame_watch = 1'b1;
+    for (int k = 0; k < SPACING_STEPS; k++) begin
+      idle = SPACING_STEP[k] - 8;
+      send_group(idle - idle / 3, unused);
+      send_group(idle / 3, b3[k]);
+    end
+    idle_cycles(64);
+    frame_watch = 1'b0;
+    expect_write(CTRL_ADDRESS, 32'h0, OKAY, "frame spacing, disable");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (frame_words[lane] != 8 * SPACING_STEPS) begin
+        fail($sformatf("frame spacing: lane %0d carried %0d words, expected %0d", lane, frame_words[lane],
+                       8 * SPACING_STEPS));
+        return;
+      end
+    end
+
+    // The first frame comes alone after the enable and sets the base
+    // latency. A later frame starts one cycle late when it would start an
+    // odd number of cycles, 13 or fewer, after the previous frame's start on
+    // the same lane.
+    base = frame_first[0][0] - b3[0];
+    if (base < 8 || base > 40) begin
+      fail($sformatf("frame spacing: first frame starts %0d cycles after its B3", base));
+      return;
+    end
+    waits = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < SPACING_STEPS; k++) begin
+        start = b3[k] + base;
+        spacing = 0;
+        if (k > 0) begin
+          spacing = int'(start - frame_first[lane][k - 1]);
+          if (spacing % 2 == 1 && spacing <= 13) begin
+            start++;
+            waits++;
+          end
+        end
+        if (frame_first[lane][k] != start) begin
+          fail($sformatf("frame %0d, spacing %0d: lane %0d starts %0d cycles after its B3, expected %0d", k,
+                         spacing, lane, frame_first[lane][k] - b3[k], start - b3[k]));
+        end
+      end
+    end
+    $display("frame spacing: %0d frames on each lane, base latency %0d cycles, %0d of them waited a cycle",
+             SPACING_STEPS, base, waits / 4);
+  endtask
+
+  task automatic test_odd_gaps();
+    run_case("oddgaps");
+    pulse_core_reset(8);
+    idle_cycles(8);
+    test_frame_spacing();
+  endtask
+
   // Run
   string second_test = "";
 
@@ -3733,7 +3856,8 @@ module yotei_tb;
     $display("yotei_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     reset_all();
     case (test_name)
-      "workload", "delays", "gaps", "rowswap", "rowswitch", "oddgaps": run_case(test_name);
+      "workload", "delays", "gaps", "rowswap", "rowswitch": run_case(test_name);
+      "oddgaps": test_odd_gaps();
       "converge": begin
         run_case("converge");
         test_saturation();
@@ -3770,7 +3894,8 @@ module yotei_tb;
       pulse_core_reset(8);
       idle_cycles(8);
       case (second_test)
-        "rowswitch", "oddgaps": run_case(second_test);
+        "rowswitch": run_case(second_test);
+        "oddgaps": test_odd_gaps();
         "axi_reset": test_port_reset_states();
         "core_reset_port": test_core_reset_port();
         default: fail($sformatf("unknown test %s", second_test));

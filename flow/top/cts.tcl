@@ -211,6 +211,53 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock buffers upsized for slew: $upsized"
+
+# Far loads
+# The tree builder left two register-tree branches whose strongest buffer
+# sits over 1 mm from its farthest loads, which saw 218 ps of clock slew at
+# the typical corner after routing against the 150 ps limit (run R22a).
+# Loads more than 200 um from such a driver get a buffer of their own at
+# their centroid.
+set reach_scale [$block getDbUnitsPerMicron]
+set reached 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_16"} continue
+  lassign [$driver getAvgXY] found x0 y0
+  set far_loads {}
+  set farthest 0
+  foreach iterm [input_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 200 * $reach_scale} {
+      lappend far_loads [list $iterm $x $y]
+    }
+  }
+  if {$farthest <= 400 * $reach_scale} continue
+  set sum_x 0
+  set sum_y 0
+  foreach load $far_loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set count [llength $far_loads]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_reach_$reached]
+  set far_net [odb::dbNet_create $block clk_reach_$reached]
+  $far_net setSigType CLOCK
+  foreach load $far_loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  incr reached
+}
+puts "Clock buffers added for far loads: $reached"
 detailed_placement
 estimate_parasitics -placement
 write_db $::env(STAGE_DIR)/5_1_cts_tree.odb

@@ -37,8 +37,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# The func repair reads its setup on the previous extraction and loses
+# about 0.04 ns to the reroute of the nets it touches (run R22a: +0.021 ns
+# before the reroute, -0.019 ns after it), so it aims 0.08 ns high.
 set hold_margin 0.03
-set setup_margin 0.02
+set setup_margin 0.08
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set report [open $reports.summary.rpt w]
 puts $report [format "before: worst hold in %s %.3f ns" $mode $hold]
