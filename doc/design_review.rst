@@ -9,8 +9,9 @@ specification, and the test or run that covers it. A second reading of the
 plan (S1 to S5) found five more cases, which were fixed in the specification
 before the RTL was written. The state column gives each finding as judged
 on the final runs of release 1.0 (R16, and R17, which rebuilt R16's
-databases exactly). Release 2.0 is laid out anew at both levels, and its
-sign-off is pending.
+databases exactly), and the figures in it are release 1.0's. Release 2.0
+is laid out anew at both levels and signed off in run R22, where the
+bench, every sign-off check and the project's own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,8 @@ build.
        threshold and one at it; a write of bits above 15, which read back
        0. No sum can pass the threshold at L = 65,535, so those cases
        check that the bit stays clear.
-     - covered by the bench phases ``thresholds`` and ``wide`` on release
-       2.0's RTL; release 2.0 sign-off pending
+     - closed: the bench phases ``thresholds`` and ``wide`` pass at
+       release 2.0's sign-off on RTL and on the final netlists (R22)
    * - E2
      - The interface's rule for a write and a read in the same cycle
        (write first, the read returns the written value) is wrong for a
@@ -343,8 +344,8 @@ build.
        interface.
      - bench alarm phase ``edges``: a write and a read of MSE_ALARM in the
        same cycle, with and without a publish on the write's edge.
-     - covered by the bench phase ``edges`` on release 2.0's RTL; release
-       2.0 sign-off pending
+     - closed: the bench phase ``edges`` passes at release 2.0's sign-off
+       on RTL and on the final netlists (R22)
    * - E3
      - New arms in the read multiplexer change the next state of every
        read-data bit, so copying the changed cones would replace the whole
@@ -363,8 +364,8 @@ build.
      - the read data is covered by the bench runs named there on release
        2.0's RTL. The frozen figures no longer apply: release 2.0 is laid
        out anew from the RTL with the alarm, and the ECO stays in the tree
-       outside the build. Equivalence of release 2.0's netlists with its
-       RTL: release 2.0 sign-off pending
+       outside the build. Release 2.0's final netlists are equivalent to
+       its synthesis and its registers to its RTL at sign-off (R22)
    * - E4
      - The final database is filled, so with every start cell locked no
        site is free for a new cell, and removing fill without a named

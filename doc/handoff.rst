@@ -12,15 +12,12 @@ function is in the Yotei-RDC specification, the ports and registers in the
 Yotei-RDC interface, and what the neighbouring blocks must provide in the
 Integration notes.
 
-These notes go with release 1.0. Measured figures come from run R16, in
-which both levels were rebuilt from an empty build folder and signed off
-in both power cases. Run R17 rebuilt both levels again from a clean
-checkout, with every stage database equal to R16's, signed them off with
-the release bars and wrote the views of the release, so every R16 figure
-holds for R17. A figure from an earlier run names it, and is one that R16
-did not change (the abstract's geometry, the pin places). Values that the scripts or the
-constraints set are called design values. The last section lists every
-open item with its figure.
+These notes go with release 2.0 (run R22). Measured figures come from run
+R22, in which both levels were laid out anew from the release's RTL in an
+empty build folder, signed off in both power cases and written out as the
+views of the release. A figure from an earlier run names it. Values that
+the scripts or the constraints set are called design values. The last
+section lists every open item with its figure.
 
 Views
 =====
@@ -37,17 +34,20 @@ whether the checkout had local changes, the run name and the SHA-256 of
 every source and view. ``make handoff-sdc-check`` reads each hand-off SDC
 and the project's SDC of its mode on the hand-off netlist and SPEF at the
 slow and fast corners, and requires the same worst slack and the same slack
-at every port. It passed on the views of run R17 at both levels, in 16
-mode and corner pairs, each hand-off SDC reading the same slacks as
-sign-off within 0.034 ps. The GDS holds the rows' filler and decap cells
-but no density fill (see Open items).
+at every port. On the views of run R22 it reads::
+
+   handoff_sdc: PASS, worst slack and every port's slack agree within 0.1 ps in 16 mode and corner pairs (worst slack apart by 0.049 ps at most)
+
+The GDS holds the rows' filler and decap cells but no density fill (see
+Open items).
 
 Outline and layers
 ==================
 
-The top is 3369.12 x 2135.70 um (7,195,430 um2) with its core 7.56 um in
-from every edge, and the partition 1209.60 x 967.68 um with a core of
-1194.24 x 952.56 um. Both outlines are design values, fixed at RTL freeze.
+The top is 3369.12 x 2135.70 um (7,195,430 um2) with its core 7.68 um in
+from the west and east edges and 7.56 um from the south and north, and the
+partition 1209.60 x 967.68 um with a core of 1194.24 x 952.56 um. Both
+outlines are design values, fixed at RTL freeze.
 The top's own logic and both delay-line SRAMs fill a column 810 um wide
 along the west edge, and the partitions form a 2 x 2 array east of it, all
 in R0, with their lower-left corners at (850.08, 98.28) um for ``u_eq0``,
@@ -56,11 +56,11 @@ in R0, with their lower-left corners at (850.08, 98.28) um for ``u_eq0``,
 Floorplan, gives the reasons.
 
 The partition routes signals from Metal2 to Metal5, with its pins on
-Metal4, and nothing of it lies above TopMetal1 (R14 routing check). Its
+Metal4, and nothing of it lies above TopMetal1 (R22 routing check). Its
 grid is Metal1 rails, Metal5 straps 1.6 um wide on a 22.68 um pitch over
 the north SRAM only, and TopMetal1 straps 2.2 um wide on a 30 um pitch,
 which are its supply pins. Its abstract blocks Metal1 to TopMetal1 over
-x 7.68 to 1204.945 um and y 0 to 960.75 um (R14 abstract) and leaves
+x 7.68 to 1206.385 um and y 0 to 960.75 um (R22 abstract) and leaves
 TopMetal2 open.
 
 The top routes signals up to TopMetal1, with its pins on Metal3 (west) and
@@ -115,7 +115,7 @@ of their names.
 Every signal pin of ``yotei_eq`` is on its south edge, on Metal4, 0.3 um
 wide and 1.0 um deep, at a pitch of 8.64 um, with ``clk`` at the middle
 (x = 604.80 um from the partition's lower-left corner) and ``rst_n`` next
-east of it (final layout of R14). West of ``clk`` lie, from x = 293.76 um,
+east of it (R22 abstract). West of ``clk`` lie, from x = 293.76 um,
 ``in_bin``, ``in_data``, ``in_frame``, ``in_valid`` and ``out_data``. East
 of ``rst_n`` lie, up to x = 1149.12 um, ``cfg_ack``, ``cfg_addr``,
 ``cfg_drained``, ``cfg_rdata``, ``cfg_req``, ``cfg_wdata``, ``cfg_we``,
@@ -152,33 +152,33 @@ registers, measured from the clock pin.
      - slow
      - typical
      - fast
-   * - ``clk`` at the top (R16)
-     - 3.774 ns
-     - 2.367 ns
-     - 1.605 ns
-   * - ``aclk`` at the top (R16)
-     - 3.946 ns
-     - 2.472 ns
-     - 1.688 ns
-   * - ``tck`` at the top (R16)
-     - 0.406 ns
-     - 0.257 ns
-     - 0.169 ns
-   * - ``clk`` inside a partition, from its own clock pin (R16)
-     - 1.778 ns
-     - 1.025 ns
-     - 0.752 ns
-   * - spread of the five scan groups (R16)
-     - 0.227 ns
+   * - ``clk`` at the top (R22)
+     - 3.823 ns
+     - 2.395 ns
+     - 1.618 ns
+   * - ``aclk`` at the top (R22)
+     - 4.115 ns
+     - 2.573 ns
+     - 1.754 ns
+   * - ``tck`` at the top (R22)
+     - 0.447 ns
+     - 0.281 ns
+     - 0.189 ns
+   * - ``clk`` inside a partition, from its own clock pin (R22)
+     - 1.872 ns
+     - 1.179 ns
+     - 0.793 ns
+   * - spread of the five scan groups (R22)
+     - 0.192 ns
      -
-     - 0.094 ns
+     - 0.071 ns
 
 The specification's 0.3 ns bounds the groups' mean insertion delays, not
 the window over which each group's edge arrives at its flops. With the
-tester's 4 ns stagger, the windows of the two closest groups were 2.802 ns
-apart in shift at the slow corner and 3.498 ns at the fast corner (R16,
-R17). Against the required 2 ns, that leaves 0.80 ns at slow for skew
-between the tester's scan-clock pins.
+tester's 4 ns stagger, the windows of the two closest groups are 2.632 ns
+apart in shift at the slow corner and 3.364 ns at the fast corner (R22).
+Against the required 2 ns, that leaves 0.63 ns at slow for skew between
+the tester's scan-clock pins.
 
 Port budgets
 ============
@@ -223,16 +223,16 @@ registered at the block's edge (Yotei-RDC interface, section Top ports).
 Both ends of every partition port are registered, so the partition and the
 top each have half the period, 3.636 ns in func and mbist and 10.0 ns in
 shift and capture, again from the mean clock arrival, with 22 fF on every
-partition output. In R14 the partition's worst output had 2.268 ns of setup
-slack at the slow corner. In R16 the partition's port registers were
-within 0.084 ns of their mean clock arrival and the top's within 0.293 ns,
-against a limit of 0.5 ns in the functional modes and 0.6 ns in the scan
-modes.
+partition output. In R22 the partition's worst output has 1.958 ns of
+setup slack at the slow corner, and the port registers are within 0.159 ns
+of their mean clock arrival in the partition and within 0.447 ns in the
+top, against a limit of 0.5 ns in the functional modes and 0.6 ns in the
+scan modes.
 
 The worst setup slack at sign-off, over every mode and corner, is
-+0.150 ns for the partition and +0.147 ns for the top (func and mbist,
-slow, R16). The worst hold slack is +0.026 ns for the partition and
-+0.025 ns for the top (R16).
++0.127 ns for the partition and +0.059 ns for the top (func and mbist,
+slow, R22). The worst hold slack is +0.006 ns for the partition (func and
+mbist, fast) and +0.035 ns for the top (shift, fast, R22).
 
 Resets
 ======
@@ -241,13 +241,16 @@ The three resets are active low. ``rst_n`` and ``aresetn`` may change at
 any time, since each passes a two-flop synchronizer of its own clock, which
 asserts and releases the reset inside synchronously. ``rst_n`` must stay
 low for at least four clk cycles and ``aresetn`` for at least two aclk
-cycles, with both clocks running. ``trst_n`` puts the test access port in
-Test-Logic-Reset with IDCODE selected and touches nothing else. It must
-change with tck, like ``tms``, because its release is timed against tck.
-At power-up we apply all three. The AXI slave holds its ready outputs low
-until the core reset has ended on its side, so the host needs no wait of
-its own, and an access in the first cycle after either reset ends is
-answered normally (bench run ``resets``, run R12).
+cycles, with both clocks running. The core reset follows its synchronizer
+through two more flops, so with f and r the first clk edges that sample
+``rst_n`` low and high, it acts at edge f + 3 and ends at edge r + 3.
+``trst_n`` puts the test access port in Test-Logic-Reset with IDCODE
+selected and touches nothing else. It must change with tck, like ``tms``,
+because its release is timed against tck. At power-up we apply all three.
+The AXI slave holds its ready outputs low until the core reset has ended
+on its side, so the host needs no wait of its own, and an access in the
+first cycle after either reset ends is answered normally (bench run
+``resets`` and the ``core_reset_port`` phase, R22).
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +271,10 @@ answered normally (bench run ``resets``, run R12).
    * - scan shift
      - Every flop except the test access port's.
      - The SRAM contents, since scan mode holds the SRAM enables low
-       (bench run ``shift``, run R04).
+       (bench run ``shift``, R22).
    * - MBIST
      - Every SRAM word. After a complete run every weight reads 0 (bench
-       run ``mbist``, run R04).
+       run ``mbist``, R22).
      - Every register except MBIST_STATUS.
 
 So after a scan test the block needs ``rst_n`` and ``aresetn`` before
@@ -289,9 +292,9 @@ eight a group. Group 0 is the top (chains 0 to 7) and group p + 1 is
 ``u_eq``\ p (chains 8p + 8 to 8p + 15). Each partition chain starts at a
 head flop in the top, clocked with its group and balanced to the
 partition's flops, so it is one flop longer at the top's ports than inside
-the partition. Counted at the top's ports, the top's chains hold 363 flops
-(357 in the last) and each partition's 323 (318 in the last) (R14). A load
-or unload therefore takes 363 shift cycles.
+the partition. Counted at the top's ports, the top's chains hold 373 flops
+(366 in the last) and each partition's 334 (R22). A load or unload
+therefore takes 373 shift cycles.
 
 For shift the tester holds ``rst_n``, ``aresetn`` and ``trst_n`` inactive
 and ``clk`` and ``aclk`` low, drives ``scan_mode`` and ``scan_en`` high,
@@ -320,7 +323,7 @@ between the tester's clock pins. ``scan_en`` is constant in the timing of
 each mode, so it changes a whole shift period clear of any scan clock edge.
 The final-netlist capture test drops ``scan_en``, waits 20 ns, pulses the
 chosen group once, waits 20 ns and raises ``scan_en`` again before the
-unload. On the netlists of run R16 each of the five single-group captures
+unload. On the netlists of run R22 each of the five single-group captures
 matched an evaluation of the synthesized netlist, and the four stopped
 groups came back unchanged.
 
@@ -351,13 +354,14 @@ tck cycles, then shifts MBIST_STATUS and reads its word until DONE is set.
 
 A run takes 2,568 clk cycles (18.7 us) from the accepted start to DONE
 (Yotei-RDC specification, section Test access port and MBIST). In the
-final-netlist test on the netlists of run R16, all 14 SRAMs passed from
+final-netlist test on the netlists of run R22, all 14 SRAMs passed from
 both start sources. In each partition the first clk cycle with
 ``mbist_done`` high came 2,571 cycles after the cycle in which
 ``mbist_start`` was high. DONE was read 2,578 clk cycles after the
-register start and 2,888 after the port start, polling included.
-A run cut short by scan mode ends with FAIL and fail map 0x3F, and the next
-run passes (bench run ``mbist``, run R04).
+register start and 2,888 after the port start, polling included. The
+bench, polling back to back, reads DONE 2,584 clk cycles after the start's
+response (R22). A run cut short by scan mode ends with FAIL and fail map
+0x3F, and the next run passes (bench run ``mbist``, R22).
 
 Test access port
 ----------------
@@ -406,10 +410,10 @@ east of its ground tap. From the rails, TopMetal2 straps 8 um wide
 run south over every partition supply strap and over the top's own
 TopMetal1 straps, with vias along their length, so the lower row is fed on
 TopMetal2. Positions and widths are design values. The table gives the
-current of each tap in the two peak cases at sign-off (R16, summed from
-the IR analysis's grid currents by ``flow/scripts/tap_currents.py``), the sustained workload with all
-tracks streaming and adaptation running, and random-fill shift with all
-five scan clocks at 50 MHz.
+current of each tap in the two peak cases at sign-off (R22, summed from
+the IR analysis's grid currents by ``flow/scripts/tap_currents.py``), the
+sustained workload with all tracks streaming and adaptation running, and
+random-fill shift with all five scan clocks at 50 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -420,34 +424,34 @@ five scan clocks at 50 MHz.
      - shift, VDD and VSS
    * - 1, logic column
      - 450.04 to 470.04; 405.04 to 445.04
-     - 34.6 mA, 26.3 mA
-     - 21.9 mA, 17.6 mA
+     - 35.5 mA, 27.3 mA
+     - 22.9 mA, 18.2 mA
    * - 2, west partitions
      - 1198.48 to 1218.48; 1132.48 to 1172.48
-     - 44.3 mA, 41.3 mA
-     - 21.9 mA, 20.8 mA
+     - 45.2 mA, 42.3 mA
+     - 22.9 mA, 21.9 mA
    * - 3, west partitions
      - 1798.28 to 1818.28; 1737.28 to 1777.28
-     - 43.2 mA, 43.4 mA
-     - 21.1 mA, 21.2 mA
+     - 44.0 mA, 44.3 mA
+     - 22.1 mA, 22.2 mA
    * - 4, east partitions
      - 2468.08 to 2488.08; 2402.08 to 2442.08
-     - 42.5 mA, 45.7 mA
-     - 20.0 mA, 21.6 mA
+     - 43.2 mA, 46.3 mA
+     - 20.9 mA, 22.7 mA
    * - 5, east partitions
      - 3067.88 to 3087.88; 3006.88 to 3046.88
-     - 38.2 mA, 46.1 mA
-     - 18.0 mA, 21.7 mA
+     - 38.8 mA, 46.6 mA
+     - 18.8 mA, 22.8 mA
 
-The block draws 243.4 mW in the functional case and
-123.7 mW in shift, of which each partition takes 52.6 mW and
-24.4 mW (R16). Power is taken at the typical corner from zero-delay
-activity, which leaves out glitch power, so these figures are estimates.
+The block draws 248.3 mW in the functional case and 129.4 mW in shift, of
+which each partition takes 53.4 mW and 25.5 mW (R22). Power is taken at
+the typical corner from zero-delay activity, which leaves out glitch power,
+so these figures are estimates.
 Inside, each partition takes its supply on 40 TopMetal1 straps a net,
 2.2 um wide over the full height on a 30 um pitch, VDD from x = 14.58 um
-and VSS from x = 29.58 um (R14 abstract). The partition's sign-off does not
-give the current of each strap. Its total at 1.20 V is 43.8 mA in the
-functional case and 20.3 mA in shift, from the power of R16.
+and VSS from x = 29.58 um (R22 abstract). The partition's sign-off does not
+give the current of each strap. Its total at 1.20 V is 44.5 mA in the
+functional case and 21.2 mA in shift, from the power of R22.
 
 The static IR-drop limit is 2% at 1.25 times the peak power, that is 1.6%
 at the power that sign-off simulates. Because the drops of the two levels
@@ -462,21 +466,20 @@ TopMetal1 straps and the top at its taps.
      - limit
      - functional, VDD and VSS
      - shift, VDD and VSS
-   * - ``yotei_eq`` (R16)
+   * - ``yotei_eq`` (R22)
      - 0.2%
-     - 0.049% (worst of both nets)
-     - 0.030% (worst of both nets)
-   * - ``yotei_top`` (R16)
+     - 0.059% (worst of both nets)
+     - 0.038% (worst of both nets)
+   * - ``yotei_top`` (R22)
      - 1.4%
-     - 0.66%, 0.69%
-     - 0.33%, 0.38%
+     - 0.68%, 0.70%
+     - 0.34%, 0.38%
 
 Open items
 ==========
 
-Both levels are signed off with the release bars (SIGNOFF PASS in both
-power cases, R17), and the sign-off pending list is empty. The items below
-stay open.
+Both levels read SIGNOFF PASS in both power cases with the release bars
+(R22), and the sign-off pending list is empty. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -485,23 +488,24 @@ stay open.
      - figure
      - what the chip must do
    * - density fill
-     - the kit's density deck on the partition's GDS (R17 trial): Metal2
-       12.9%, Metal3 16.2%, Metal4 13.1%, Metal5 4.1% against a 35%
-       minimum, TopMetal1 14.3% and TopMetal2 0% against 25%; the best
-       of three fill attempts reaches Metal2 27.0%, Metal3 28.0%, Metal4
-       38.0%, Metal5 45.9%, TopMetal1 14.3%, TopMetal2 46.8%
+     - the kit's density deck on release 1.0's partition GDS (R17 trial,
+       not repeated on 2.0): Metal2 12.9%, Metal3 16.2%, Metal4 13.1%,
+       Metal5 4.1% against a 35% minimum, TopMetal1 14.3% and TopMetal2 0%
+       against 25%; the best of three fill attempts reaches Metal2 27.0%,
+       Metal3 28.0%, Metal4 38.0%, Metal5 45.9%, TopMetal1 14.3%,
+       TopMetal2 46.8%
      - The block carries no density fill and sign-off does not check
        density. The chip's fill must reach the minimums over the block,
        which none of the three attempts did between the routed wires of
        Metal2, Metal3 and under the TopMetal1 straps. Its capacitance is
        not in the SPEF.
    * - power
-     - 243.4 mW functional, 123.7 mW in shift (R16)
+     - 248.3 mW functional, 129.4 mW in shift (R22)
      - Estimates at the typical corner without glitch power; the supply
        taps and the IR drop rest on them.
    * - antenna on wires to partition inputs
-     - worst ratio 123.0 of 200 (61.5%, ``u_eq2/in_data[5]``), own check
-       on R17
+     - worst ratio 117.3 of 200 (58.7%, ``u_eq2/in_bin[0]``), own check
+       on R22
      - Nothing: these wires lie inside the block. The partition's
        abstract has no gate area, so sign-off's antenna check at the top
        skips them, and ``make checks-partition-antenna`` checks them with

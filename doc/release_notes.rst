@@ -2,48 +2,67 @@
 Release notes
 =============
 
-Release 1.1 (in progress, not released)
-=======================================
+Release 2.0
+===========
 
-Release 1.1 adds the MSE alarm: a 16-bit limit per sample (MSE_LIMIT),
-one sticky alarm bit a track (MSE_ALARM, write one to clear) and their OR
-in STATUS bit 4, so that firmware learns of a degraded track without
-polling the sixteen MSE registers. It is made as a functional ECO on
-release 1.0's final top, and the partitions, their views and their
-sign-off stay those of release 1.0.
+Release 2.0 lays out both levels anew from RTL that holds the MSE alarm
+and the mends of four RTL defects (run R22, commit 42f9aab for the
+layouts and sign-off). The floorplan, the partition's pins and the
+interface's ports are those of release 1.0.
 
-It is built but not signed off. The RTL and bench patches exist, and on
-the patched copy the bench, coverage and mutants pass at the release's
-bars. Run R20 took the ECO to GDS (layout R20a, func setup -0.848 ns),
-and its diagnostic sign-off failed slack, electrical, frozen placement
-and the goals. Run R21 rebuilt it with a fix for each cause. Its repair
-rounds route every signal net again from a full global route: the third
-round's layout, R21c, meets func setup at its own extraction
-(+0.063 ns). A diagnostic sign-off of the second round's layout, R21b
-(-0.054 ns), passed frozen placement, equivalence, the register proof,
-routing, antennas, IR and power, and failed slack, clocks (new threshold
-flops clocked about 1 ns after the port registers' mean), electrical
-(fanout 9 at two new cells, slews at two pins of 1.0 after routing, and
-``rst_n`` without a port buffer) and goals (an error only). The clock,
-fanout and port-buffer faults come from the routed stage and need it run
-again. A diagnostic sign-off of R21c passed slack, DRC, LVS, frozen
-placement and the goals, and failed only clocks and electrical, from
-those faults. Sign-off with its record, the own checks and the hand-off
-views of 1.1 have not run.
+New function:
 
-Known limitations found while planning it:
+- The MSE alarm: a 16-bit limit per sample (MSE_LIMIT at 0x038), one
+  sticky alarm bit a track (MSE_ALARM at 0x03C, write one to clear) and
+  their OR in STATUS bit 4, so that firmware learns of a degraded track
+  without polling the sixteen MSE registers.
+
+Mends:
+
+- ``aresetn`` now puts every valid and ready output of the AXI slave low
+  from the second aclk edge that samples it low, as specified. Release
+  1.0 let BVALID or RVALID stand one edge longer, so a master released
+  from reset could take a response for a transfer it never issued.
+- The core reset acts one clk cycle later than in release 1.0 (at f + 3,
+  ending at r + 3, f and r being the first edges that sample ``rst_n``
+  low and high). The AXI slave takes no transfer inside it and answers
+  an access in the first cycle after it normally. Release 1.0 could
+  handshake a transfer inside the core reset and answer the first access
+  after it with SLVERR.
+- A CTRL write that sets ENABLE and changes LEAD_ROW no longer forwards
+  first groups split by the old row: a group is taken only if ENABLE was
+  high in its phase-0 cycle.
+- Groups that start off the four-cycle grid no longer lose coefficient
+  write-backs: a frame that would start an odd number of cycles, 13 or
+  fewer, after the previous one waits one cycle, so its detector-bus
+  output comes one cycle later than the other frames'.
+
+Both levels read SIGNOFF PASS in the functional and the shift power case
+(R22), recorded in ``runs/signoff.csv``. The README's table gives every
+target against 2.0's and 1.0's figures.
+
+Known limitations:
 
 - The sum of a window is at most 2^29 (2^15 samples of at most 128
   squared), so a limit of 16,384 or more never sets an alarm.
 - At W = 0 the sum is one squared error, so only perfect squares occur.
-- The ID register still reads 0x5954_0100. Firmware can tell 1.1 from 1.0
+- The ID register still reads 0x5954_0100. Firmware can tell 2.0 from 1.0
   only by the SLVERR that 1.0 answers at 0x038.
-- The goal for cells added is 1,496, the plan's estimate of 400 to 700
-  corrected from the first synthesis of the patch (run R18). R21c added
-  2,545 cells, so the goal is missed. Beyond the cone copy, the routed
-  stage adds clock buffers, buffers that take new loads off 1.0's nets
-  (whose drivers may not be sized or moved), resizer buffers and antenna
-  diodes.
+- The GDS carries no density fill, and the kit's density rules fail on it.
+- Power figures are estimates at the typical corner from zero-delay
+  activity.
+- The clean rebuild of 2.0 from one commit in a fresh clone has not run.
+
+Release 1.1 (superseded, not released)
+======================================
+
+Release 1.1 made the MSE alarm as a functional ECO on release 1.0's final
+top (runs R18 to R21). It was never signed off, and release 2.0, which
+holds the alarm in its RTL, supersedes it. Its scripts, patches and
+sign-off configuration stay in the tree outside make and CI and run at
+commit 4f258e0. Its goal for cells added was 1,496, the plan's estimate
+of 400 to 700 corrected from the first synthesis of the patch (run R18);
+its last layout, R21c, added 2,545 cells and missed it.
 
 Release 1.0
 ===========

@@ -232,6 +232,26 @@ figures are estimates.
      - 0
      - 0 router markers (every stage)
      - 2,503 cells added (R21b, sign-off's count)
+   * - :doc:`r22_release_2_0`
+     - yotei_eq
+     - GDS, sign-off in both power cases with the record and the release bars
+     - 1254fe7, 42f9aab
+     - +0.127 (sign-off)
+     - 0
+     - 0.006
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 1,170,506
+   * - :doc:`r22_release_2_0`
+     - yotei_top
+     - GDS (R22a, then R22b from the clock tree), sign-off in both power cases
+     - 1254fe7, 42f9aab
+     - -0.021 (R22a), +0.059 (R22b), at sign-off
+     - 0 (R22b)
+     - 0.035 (R22b)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 7,195,430
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -261,4 +281,6 @@ counts leave out buffers and tie cells (``make sizing``,
    r19_alarm_eco_route
    r20_alarm_eco_repair
    r21_alarm_eco_rerun
+   r22_release_2_0
    worst_paths_1_0
+   worst_paths_2_0
