@@ -51,7 +51,8 @@ Known limitations:
 - The GDS carries no density fill, and the kit's density rules fail on it.
 - Power figures are estimates at the typical corner from zero-delay
   activity.
-- The clean rebuild of 2.0 from one commit in a fresh clone has not run.
+- The clean rebuild of 2.0 from one commit in a fresh clone has run only
+  to the top's global route (R22 record).
 
 Release 1.1 (superseded, not released)
 ======================================

@@ -212,11 +212,33 @@ the top) into ``build/handoff``. ``make handoff-sdc-check`` passed::
 
    handoff_sdc: PASS, worst slack and every port's slack agree within 0.1 ps in 16 mode and corner pairs (worst slack apart by 0.049 ps at most)
 
+Partial rebuild
+===============
+
+A fresh clone at commit 4e1bf79 rebuilt the partition to GDS and the top
+to its global route in an empty build folder. Against R22's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - ``yotei_eq``
+     - every stage database, the final netlist and DEF equal byte for
+       byte, except the global-route database (48 bytes apart, with equal
+       reports and an equal detailed route); SPEF differs only in its
+       date line, GDS in its time stamps
+   * - ``yotei_top``
+     - synthesis, floorplan, grid, placement, clock tree and shift stage,
+       and the partition's abstract and timing views, equal byte for byte;
+       the global-route database 32 bytes apart, with equal reports
+
 Not run
 =======
 
-* The clean rebuild of release 2.0 from one commit in a fresh clone.
-  R22 started from an empty build folder, but the top's stages from the
-  clock tree on ran again at commit 42f9aab.
+* The top's detailed route, ECO stages and final stage from one commit in
+  a fresh clone (about 70 minutes), and sign-off on such a rebuild. R22
+  started from an empty build folder, but the top's stages from the clock
+  tree on ran again at commit 42f9aab.
 * No density-fill trial; release 1.0's trials (R17) still describe the
   unfilled GDS.

@@ -108,8 +108,11 @@ Open:
   abstract has no gate area; the own check `checks-partition-antenna`
   finds the worst ratio at 58.7% of its limit on R22's top.
 - The clean rebuild of release 2.0 from one commit in a fresh clone has
-  not run; R22 built both levels from an empty build folder, but across
-  commits 1254fe7 and 42f9aab (the top from its clock tree on).
+  run only part of the way: at commit 4e1bf79 the partition to GDS and the
+  top to its global route came out equal to R22's (the global-route
+  databases a few bytes apart with equal reports, as in R17). The top's
+  detailed route and later stages, and sign-off on such a rebuild, have
+  not run from one commit.
 - The ID register still reads 0x5954_0100, as in release 1.0.
 
 ## Tools
