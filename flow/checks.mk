@@ -35,12 +35,13 @@ run_check = $(1) > $(2) 2>&1; status=$$?; grep -v '^\[' $(2); exit $$status
 
 .PHONY: checks checks-ci checks-floorplan-eq checks-floorplan-top checks-hold \
   checks-scan-arrival checks-scan-arrival-slow checks-scan-arrival-fast checks-selftest \
-  checks-partition-antenna selftest-partition-antenna
+  checks-partition-antenna selftest-partition-antenna checks-antenna checks-antenna-eq checks-antenna-top \
+  checks-antenna-cases
 
 # CI builds the partition only, so the top's checks run outside it
 checks-ci: checks-floorplan-eq checks-selftest
 checks: checks-floorplan-eq checks-floorplan-top checks-hold checks-scan-arrival checks-partition-antenna \
-  selftest-partition-antenna
+  selftest-partition-antenna checks-antenna
 
 $(CHECKS) $(CHECKS)/cases $(CHECKS)/selftest:
 	mkdir -p $@
@@ -83,12 +84,33 @@ selftest-partition-antenna: $(CHECK_EQ_FINAL) $(CHECK_TOP_DEF) | $(CHECKS)/selft
 	@$(PARTITION_ANTENNA_ENV) WORK=$(CHECKS)/selftest/partition_antenna GATE_SCALE=0.001 \
 	  $(call SELFTEST,partition_antenna_small_gates,partition_antenna_small_gates) python3 checks/partition_antenna.py
 
+# Antenna ratios of each level's GDS, the SRAMs' and the partitions' own
+# wire and gates included, a diode counting only from the metal that joins
+# it (checks/antenna_strict.py). The partition's run takes about half an
+# hour, the top's longer, so each runs on its own and in the background.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+CHECK_EQ_GDS ?= build/yotei_eq/6_final.gds
+CHECK_TOP_GDS ?= build/yotei_top/6_final.gds
+antenna_check = GDS=$(1) TOP=$(2) WORK=$(CHECKS)/antenna_$(2) DECK_DIR=$(ANTENNA_DECKS) THREADS=$(ANTENNA_THREADS) \
+  DEF=$(basename $(1)).def LEFS="$(CELL_LEF) $(3)" python3 checks/antenna_strict.py
+checks-antenna: checks-antenna-eq checks-antenna-top
+checks-antenna-eq: $(CHECK_EQ_GDS) | $(CHECKS)
+	@$(call run_check,$(call antenna_check,$<,yotei_eq,$(KIT_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef),$(CHECKS)/antenna_yotei_eq.log)
+checks-antenna-top: $(CHECK_TOP_GDS) | $(CHECKS)
+	@$(call run_check,$(call antenna_check,$<,yotei_top,$(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(CHECK_EQ_VIEWS)/yotei_eq.lef),$(CHECKS)/antenna_yotei_top.log)
+
 # Faulty inputs
 # The partition's case is its placed database with faults put in, the top's
 # a small stand-in with faults, and the tree case a tiny design with a built
 # clock tree and hold repair.
 $(CHECKS)/cases/eq_faults.odb: $(CHECK_CASES)/eq_faults.tcl $(CHECK_EQ_PLACED) | $(CHECKS)/cases
 	$(call run_stage,env CASE_DIR=$(CHECKS)/cases SOURCE_ODB=$(CHECK_EQ_PLACED) $(OPENROAD) $<,$(CHECKS)/cases/eq_faults.log)
+# The antenna cases: one inverter on a Metal2 strip, with or without a diode
+ANTENNA_CASES := long band short diode_m1 diode_m3
+$(ANTENNA_CASES:%=$(CHECKS)/cases/antenna/%.gds) &: $(CHECK_CASES)/antenna_cases.py | $(CHECKS)/cases
+	klayout -b -rd cell_gds=$(KIT_DIR)/gds/sg13g2_stdcell.gds -rd out_dir=$(CHECKS)/cases/antenna -r $<
 $(CHECKS)/cases/%.odb: $(CHECK_CASES)/%.tcl | $(CHECKS)/cases
 	$(call run_stage,env CASE_DIR=$(CHECKS)/cases $(OPENROAD) $<,$(CHECKS)/cases/$*.log)
 
@@ -99,9 +121,9 @@ $(CHECKS)/cases/%.odb: $(CHECK_CASES)/%.tcl | $(CHECKS)/cases
 CHECK_MISSING := build/checks/cases/missing.odb
 SELFTEST = checks/selftest.py $(1) $(CHECK_CASES)/$(2).expected $(CHECKS)/selftest/$(1).log --
 SELFTEST_CASES := eq-faults top-faults floorplan-missing hold-excess hold-missing \
-  arrival-close-slow arrival-close-fast arrival-no-tree
+  arrival-close-slow arrival-close-fast arrival-no-tree antenna-long antenna-diode-m3 antenna-missing
 .PHONY: $(SELFTEST_CASES:%=selftest-%)
-checks-selftest: $(SELFTEST_CASES:%=selftest-%)
+checks-selftest: $(SELFTEST_CASES:%=selftest-%) checks-antenna-cases
 
 selftest-eq-faults: $(CHECKS)/cases/eq_faults.odb | $(CHECKS)/selftest
 	@CHECK_ODB=$< $(call SELFTEST,eq_faults,eq_faults) $(OPENROAD) checks/floorplan_targets.tcl
@@ -123,3 +145,25 @@ selftest-arrival-no-tree: $(CHECK_EQ_PLACED) | $(CHECKS)/selftest
 	@CHECK_ODB=$< CORNER=slow LIBS="$(CHECK_LIBS_eq_slow)" SDC=constraints/yotei_eq_shift.sdc \
 	  INSERTION_OUT=$(CHECKS)/selftest/no_tree_insertion.txt $(call SELFTEST,arrival_no_tree,arrival_no_tree) \
 	  $(OPENROAD) checks/scan_arrival.tcl
+
+# The antenna check fails on a strip over the limit, with or without a
+# diode joined only through Metal3, and on a missing layout; it passes the
+# short strip, the strip with a diode joined on Metal1, and the strip
+# between 200 and 220, which it lists.
+antenna_case = GDS=$(CHECKS)/cases/antenna/$(1).gds TOP=antenna_case WORK=$(CHECKS)/selftest/antenna_$(1) \
+  DECK_DIR=$(ANTENNA_DECKS) THREADS=2
+selftest-antenna-long selftest-antenna-diode-m3: selftest-antenna-%: $(ANTENNA_CASES:%=$(CHECKS)/cases/antenna/%.gds) \
+  | $(CHECKS)/selftest
+	@$(call antenna_case,$(subst -,_,$*)) $(call SELFTEST,antenna_$(subst -,_,$*),antenna_$(subst -,_,$*)) \
+	  python3 checks/antenna_strict.py
+selftest-antenna-missing: | $(CHECKS)/selftest
+	@GDS=build/checks/cases/missing.gds TOP=antenna_case WORK=$(CHECKS)/selftest/antenna_missing \
+	  DECK_DIR=$(ANTENNA_DECKS) $(call SELFTEST,antenna_missing,antenna_missing) python3 checks/antenna_strict.py
+checks-antenna-cases: $(ANTENNA_CASES:%=$(CHECKS)/cases/antenna/%.gds) | $(CHECKS)/selftest
+	@for case in short diode_m1 band; do \
+	  $(call antenna_case,$$case) python3 checks/antenna_strict.py > $(CHECKS)/selftest/antenna_$$case.log 2>&1 \
+	    || { cat $(CHECKS)/selftest/antenna_$$case.log; echo "antenna case $$case: FAIL, the check failed"; exit 1; }; \
+	  tail -1 $(CHECKS)/selftest/antenna_$$case.log; \
+	done
+	@grep -q '^stands: gate at .*: 211 on Metal2, against 200$$' $(CHECKS)/selftest/antenna_band.log \
+	  || { echo "antenna case band: FAIL, the strip between 200 and 220 is not listed"; exit 1; }

@@ -91,7 +91,7 @@ $(EQ)/5_1_cts.odb: $(EQ)/5_1_cts.hash
 	$(call run_stage,$(OPENROAD) flow/eq/cts.tcl,$(EQ)/5_1_cts.log)
 
 $(EQ)/5_2_route.hash: $(EQ)/5_1_cts.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/eq/global_route.tcl flow/scripts/macro_drivers.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+	@$(STAGE_HASH) $@ $< flow/eq/global_route.tcl flow/scripts/diodes.tcl flow/scripts/macro_drivers.tcl $(EQ_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(EQ)/5_2_route.odb: $(EQ)/5_2_route.hash
 	$(call run_stage,$(OPENROAD) flow/eq/global_route.tcl,$(EQ)/5_2_route.log)
 

@@ -137,7 +137,7 @@ $(TOP_BUILD)/5_1_shift.odb: $(TOP_BUILD)/5_1_shift.hash
 .PHONY: top-route
 top-route: $(TOP_BUILD)/5_2_route.odb
 $(TOP_BUILD)/5_2_route.hash: $(TOP_BUILD)/5_1_shift.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/top/global_route.tcl flow/scripts/macro_drivers.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+	@$(STAGE_HASH) $@ $< flow/top/global_route.tcl flow/scripts/diodes.tcl flow/scripts/macro_drivers.tcl $(TOP_BACK_LOAD) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.hash
 	$(call run_stage,$(OPENROAD) flow/top/global_route.tcl,$(TOP_BUILD)/5_2_route.log)
 

@@ -3,31 +3,16 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 load_back_end_stage $::env(STAGE_DIR)/5_1_cts.odb 1
 set block [ord::get_db_block]
 
-# Diodes at the inputs
+# Antenna diodes
 # The top's router sees the partition through an abstract without antenna
-# data, so a long top-level net can charge an input buffer's gate here
-# unseen. Every input net gets a diode beside its buffer. The diodes are
-# numbered, since a port's bit in an instance name does not survive the
-# path to sign-off's power and parasitics checks.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set net [$bterm getNet]
-  set sink ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isClock]} {
-      set sink $iterm
-      break
-    }
-  }
-  if {$sink eq ""} continue
-  set diode [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
-  [$diode findITerm A] connect $net
-  lassign [[$sink getInst] getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-}
+# data, so a long top-level net can charge a gate here unseen: each gate
+# that an input port drives gets a diode beside it. The SRAMs' inputs and
+# the gates that their outputs drive get theirs as well
+# (flow/scripts/diodes.tcl gives why).
+source $::env(FLOW_SCRIPTS)/diodes.tcl
+diodes_at_input_ports input_diode
+diodes_at_block_inputs RM_IHPSG13_1P_256x48_c2_bm_bist macro_input_diode
+diodes_at_block_loads RM_IHPSG13_1P_256x48_c2_bm_bist macro_output_diode
 
 # Macro input drivers
 source $::env(FLOW_SCRIPTS)/macro_drivers.tcl

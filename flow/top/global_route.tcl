@@ -4,28 +4,17 @@ source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 load_back_end_stage $::env(STAGE_DIR)/5_1_shift.odb 1
 set block [ord::get_db_block]
 
-# Diodes at the partitions' outputs
+# Antenna diodes
 # The partition's abstract has no antenna data, so a long top-level net
-# from a partition output can charge the gate it drives unseen. Each gate
+# from a partition output can charge the gate it drives unseen: each gate
 # that a partition drives gets a diode beside it. The partitions put their
-# own diodes at their inputs.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "yotei_eq"} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} continue
-      set diode [odb::dbInst_create $block $diode_master output_diode_[incr diodes]]
-      [$diode findITerm A] connect [$iterm getNet]
-      lassign [[$load getInst] getLocation] x y
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-    }
-  }
-}
-puts "Diodes at partition outputs: $diodes"
+# own diodes beside the gates that their inputs drive. The SRAMs' inputs
+# and the gates that their outputs drive get diodes as well
+# (flow/scripts/diodes.tcl gives why).
+source $::env(FLOW_SCRIPTS)/diodes.tcl
+diodes_at_block_loads yotei_eq output_diode
+diodes_at_block_inputs RM_IHPSG13_1P_256x64_c2_bm_bist macro_input_diode
+diodes_at_block_loads RM_IHPSG13_1P_256x64_c2_bm_bist macro_output_diode
 
 source $::env(FLOW_SCRIPTS)/macro_drivers.tcl
 strengthen_macro_drivers RM_IHPSG13_1P_256x64_c2_bm_bist
