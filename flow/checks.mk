@@ -86,14 +86,16 @@ selftest-partition-antenna: $(CHECK_EQ_FINAL) $(CHECK_TOP_DEF) | $(CHECKS)/selft
 
 # Antenna ratios of each level's GDS, the SRAMs' and the partitions' own
 # wire and gates included, a diode counting only from the metal that joins
-# it (checks/antenna_strict.py). The partition's run takes about half an
-# hour, the top's longer, so each runs on its own and in the background.
+# it (checks/antenna_strict.py). The partition's run takes about a quarter
+# of an hour and the top's longer.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
+# Seconds before a run counts as failed
+ANTENNA_TIMEOUT ?= 14400
 CHECK_EQ_GDS ?= build/yotei_eq/6_final.gds
 CHECK_TOP_GDS ?= build/yotei_top/6_final.gds
 antenna_check = GDS=$(1) TOP=$(2) WORK=$(CHECKS)/antenna_$(2) DECK_DIR=$(ANTENNA_DECKS) THREADS=$(ANTENNA_THREADS) \
-  DEF=$(basename $(1)).def LEFS="$(CELL_LEF) $(3)" python3 checks/antenna_strict.py
+  TIMEOUT=$(ANTENNA_TIMEOUT) DEF=$(basename $(1)).def LEFS="$(CELL_LEF) $(3)" python3 checks/antenna_strict.py
 checks-antenna: checks-antenna-eq checks-antenna-top
 checks-antenna-eq: $(CHECK_EQ_GDS) | $(CHECKS)
 	@$(call run_check,$(call antenna_check,$<,yotei_eq,$(KIT_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef),$(CHECKS)/antenna_yotei_eq.log)

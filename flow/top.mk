@@ -116,7 +116,7 @@ $(TOP_BUILD)/%: export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V
 $(TOP_BUILD)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 $(TOP_EQ)/yotei_eq_%.latency: $(TOP_EQ)/yotei_eq_%.lib ;
 
-TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
+TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 5_7_func_eco 5_8_capture_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
 $(TOP_BACK_STAGES): private export THREADS := 8
 
 .PHONY: top-cts
@@ -176,9 +176,11 @@ $(foreach mode,$(5),$(call run_stage,env MODE=$(mode) ECO_STAGE=$(4) $(OPENROAD)
 touch $@
 endef
 
-.PHONY: top-eco top-shift-eco top-capture-eco
+.PHONY: top-eco top-shift-eco top-capture-eco top-func-eco top-capture-eco-2
 top-shift-eco: $(TOP_BUILD)/5_5_shift_eco.odb
 top-capture-eco: $(TOP_BUILD)/5_6_capture_eco.odb
+top-func-eco: $(TOP_BUILD)/5_7_func_eco.odb
+top-capture-eco-2: $(TOP_BUILD)/5_8_capture_eco.odb
 $(TOP_BUILD)/5_4_eco.hash: $(TOP_BUILD)/5_3_droute.odb FORCE
 	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.hash
@@ -193,11 +195,26 @@ $(TOP_BUILD)/5_6_capture_eco.hash: $(TOP_BUILD)/5_5_shift_eco.odb FORCE
 $(TOP_BUILD)/5_6_capture_eco.odb: $(TOP_BUILD)/5_6_capture_eco.hash
 	$(call mode_eco,capture,5_5_shift_eco,5_5_shift_eco_shift,5_6_capture_eco,capture shift func)
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_6_capture_eco.odb FORCE
+# Second rounds of func and capture
+# A round's reroute can take back its whole margin (run R23: func setup
+# +0.075 ns before the reroute and -0.003 ns after it, on a clock gate's
+# enable, and capture hold -0.004 ns after its round). Each second round
+# starts from the previous stage's extraction and touches only the paths
+# still short. A round with nothing to repair copies its input.
+$(TOP_BUILD)/5_7_func_eco.hash: $(TOP_BUILD)/5_6_capture_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_7_func_eco.odb: $(TOP_BUILD)/5_7_func_eco.hash
+	$(call mode_eco,func,5_6_capture_eco,5_6_capture_eco_func,5_7_func_eco,func)
+$(TOP_BUILD)/5_8_capture_eco.hash: $(TOP_BUILD)/5_7_func_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER)
+$(TOP_BUILD)/5_8_capture_eco.odb: $(TOP_BUILD)/5_8_capture_eco.hash
+	$(call mode_eco,capture,5_7_func_eco,5_7_func_eco_func,5_8_capture_eco,capture shift func)
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_8_capture_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(TOP_BUILD)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call run_stage,env FINAL_SOURCE=5_6_capture_eco $(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
+	$(call run_stage,env FINAL_SOURCE=5_8_capture_eco $(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef: $(TOP_BUILD)/6_final.odb ;
 
 # GDS
