@@ -503,6 +503,14 @@ Both levels read SIGNOFF PASS in both power cases with the release bars
      - 248.3 mW functional, 129.4 mW in shift (R22)
      - Estimates at the typical corner without glitch power; the supply
        taps and the IR drop rest on them.
+   * - antenna at the partition's SRAM inputs
+     - five nets into the coefficient SRAMs' address and BIST address
+       pins at 228 to 247 against 200, counting the SRAM's own wire and a
+       diode only from the metal that joins it (R23, on this release's
+       partition rebuilt at commit 9b17d9b)
+     - Release 2.0's GDS must not go to tape-out as it is. Release 2.1
+       puts a diode at every SRAM input, and its partition passes the
+       check (``make checks-antenna``); its top is not yet signed off.
    * - antenna on wires to partition inputs
      - worst ratio 117.3 of 200 (58.7%, ``u_eq2/in_bin[0]``), own check
        on R22

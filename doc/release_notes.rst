@@ -2,6 +2,34 @@
 Release notes
 =============
 
+Release 2.1 (in preparation)
+============================
+
+Release 2.1 is release 2.0's RTL, bench and constraints laid out anew
+(run R23, the partition's layout and sign-off at commit a1fa6b6) with antenna
+diodes where the router cannot judge the wire: at every SRAM input, and
+beside every gate that an SRAM output drives, at both levels, besides the
+diodes that release 2.0 had beside the gates of the partition's inputs
+and of the partition outputs at the top. Function, floorplan, the
+partition's pins and the interface's ports are release 2.0's.
+
+Mend:
+
+- Release 2.0's partition GDS breaks the kit's antenna rule on five nets
+  into the coefficient SRAMs' address and BIST address pins, at ratios of
+  228 to 247 against 200 once the SRAM's own wire and gates are counted
+  and a diode counts only from the metal that joins it (R23). Sign-off
+  and the router's antenna check do not see these ratios. Release 2.1's
+  partition passes that check (``make checks-antenna``), which joins the
+  project's own checks. It has not yet run on 2.1's final top.
+
+The partition reads SIGNOFF PASS in both power cases, with the record
+and with the release bars (R23). The top is not yet closed: after the
+first ECO rounds it read -0.003 ns of functional setup and -0.004 ns of
+capture hold on the flow's extraction, and the flow gained a second
+functional and a second capture round for it. Release 2.0 stays the
+latest signed-off release until the top is signed off.
+
 Release 2.0
 ===========
 
@@ -53,6 +81,9 @@ Known limitations:
   activity.
 - The clean rebuild of 2.0 from one commit in a fresh clone has run only
   to the top's global route (R22 record).
+- The partition's GDS breaks the kit's antenna rule on five nets into
+  SRAM inputs, at ratios of 228 to 247 against 200 (R23, on 2.0's
+  partition rebuilt at commit 9b17d9b). Release 2.1 mends it.
 
 Release 1.1 (superseded, not released)
 ======================================
@@ -68,7 +99,7 @@ its last layout, R21c, added 2,545 cells and missed it.
 Release 1.0
 ===========
 
-Release 1.0, commit f6eb843 (tag ``v1.0``), is the first complete Yotei-RDC: the top level ``yotei_top``
+Release 1.0, commit f6eb843, is the first complete Yotei-RDC: the top level ``yotei_top``
 with its four hardened ``yotei_eq`` partitions and 14 SRAMs, built in IHP
 SG13G2 at 137.5 MHz (7.272 ns) and signed off at both levels. It is the
 design of the closure runs, rebuilt from an empty build folder in run R17

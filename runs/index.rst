@@ -252,6 +252,26 @@ figures are estimates.
      - 0
      - 0 router markers, DRC and LVS pass
      - 7,195,430
+   * - :doc:`r23_release_2_1`
+     - yotei_eq
+     - GDS with diodes at the SRAMs, antenna check, sign-off in both power cases with the record and the release bars
+     - a1fa6b6
+     - +0.315 (sign-off)
+     - 0
+     - 0.021
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 1,170,506
+   * - :doc:`r23_release_2_1`
+     - yotei_top
+     - routed with diodes at the SRAMs, ECO stages (not closed)
+     - a1fa6b6
+     - -0.003 (flow's extraction after the ECO stages)
+     - not read
+     - -0.004 (capture, flow's extraction)
+     - 0
+     - 0 router markers
+     - 7,195,430
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -282,5 +302,6 @@ counts leave out buffers and tie cells (``make sizing``,
    r20_alarm_eco_repair
    r21_alarm_eco_rerun
    r22_release_2_0
+   r23_release_2_1
    worst_paths_1_0
    worst_paths_2_0

@@ -5,36 +5,36 @@ yotei_eq-func,bench_drive_start_ns,65699
 yotei_eq-func,bench_mbist_cycles,2584
 yotei_eq-func,bench_shift_end_ns,94145
 yotei_eq-func,bench_shift_start_ns,34155
-yotei_eq-func,cell_area_um2,411676
+yotei_eq-func,cell_area_um2,416289
 yotei_eq-func,core_area_um2,1.13759e+06
 yotei_eq-func,die_area_um2,1.17051e+06
 yotei_eq-func,excepted_endpoints,0
 yotei_eq-func,exceptions,8
-yotei_eq-func,hold_slack_ns,0.005697
+yotei_eq-func,hold_slack_ns,0.021041
 yotei_eq-func,period_ns,7.272
-yotei_eq-func,power_mw,53.4191
-yotei_eq-func,setup_slack_ns,0.127228
+yotei_eq-func,power_mw,53.4622
+yotei_eq-func,setup_slack_ns,0.314651
 yotei_eq-func,synth_cells,20693
 yotei_eq-func,timed_endpoints,23198
-yotei_eq-func,wire_length_um,1.1889e+06
+yotei_eq-func,wire_length_um,1.19599e+06
 yotei_eq-shift,bench_drive_end_ns,83733
 yotei_eq-shift,bench_drive_msps,550.1
 yotei_eq-shift,bench_drive_start_ns,65699
 yotei_eq-shift,bench_mbist_cycles,2584
 yotei_eq-shift,bench_shift_end_ns,94145
 yotei_eq-shift,bench_shift_start_ns,34155
-yotei_eq-shift,cell_area_um2,411676
+yotei_eq-shift,cell_area_um2,416289
 yotei_eq-shift,core_area_um2,1.13759e+06
 yotei_eq-shift,die_area_um2,1.17051e+06
 yotei_eq-shift,excepted_endpoints,0
 yotei_eq-shift,exceptions,8
-yotei_eq-shift,hold_slack_ns,0.005697
+yotei_eq-shift,hold_slack_ns,0.021041
 yotei_eq-shift,period_ns,7.272
-yotei_eq-shift,power_mw,25.461
-yotei_eq-shift,setup_slack_ns,0.127228
+yotei_eq-shift,power_mw,25.5078
+yotei_eq-shift,setup_slack_ns,0.314651
 yotei_eq-shift,synth_cells,20693
 yotei_eq-shift,timed_endpoints,23198
-yotei_eq-shift,wire_length_um,1.1889e+06
+yotei_eq-shift,wire_length_um,1.19599e+06
 yotei_top-func,bench_drive_end_ns,83733
 yotei_top-func,bench_drive_msps,550.1
 yotei_top-func,bench_drive_start_ns,65699

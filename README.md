@@ -15,6 +15,23 @@ The final top of run R22: the four partitions on the east, the
 delay-line SRAMs on end in the two west corners with the west ports
 between them, and the top's own logic east of them.
 
+**Release 2.1** is release 2.0's RTL, bench and constraints laid out
+anew (run R23, `runs/r23_release_2_1.rst`) with an antenna diode at every
+SRAM input and beside every gate that an SRAM output drives, at both
+levels. Release 2.0's partition GDS breaks the kit's antenna rule on five
+nets into SRAM inputs, at ratios of 228 to 247 against 200 once the
+SRAM's own wire is counted and a diode counts only from the metal that
+joins it; sign-off does not check this. The own check `make
+checks-antenna` now runs the kit's antenna deck that way on both levels'
+GDS. Release 2.1 is not complete. Its partition (commit a1fa6b6) reads
+SIGNOFF PASS in both power cases, with the record and with the release
+bars, and passes the antenna check with two gate shapes of one clock
+gate at 201, which stand. Its top is not yet closed: after the test
+modes' ECO stages it read -0.003 ns of functional setup and -0.004 ns of
+capture hold on the flow's extraction, and a second functional and a
+second capture round were added to the flow for it (run R23). Until the
+top is signed off, release 2.0 is the latest signed-off release.
+
 **Release 2.0** is both levels laid out anew (run R22,
 `runs/r22_release_2_0.rst`) from RTL that holds the MSE alarm
 (MSE_LIMIT, MSE_ALARM and STATUS.ALARM) and the mends of four RTL
@@ -28,8 +45,10 @@ passes now. Its RTL, bench, constraints and flow are those of commit
 42f9aab, on which the sign-off runs ran; later commits add only
 documents. Both levels read SIGNOFF PASS in the functional and the shift
 power case, with the record and again with the release bars, under which an open item fails (run R22).
+Its partition GDS breaks the antenna rule as above; release 2.1
+supersedes it.
 
-**Release 1.0** is commit f6eb843, tagged `v1.0`, and builds from its
+**Release 1.0** is commit f6eb843 and builds from its
 own files there (run R17 rebuilt and signed it off). Its figures stand
 beside 2.0's in the table.
 
@@ -51,8 +70,17 @@ and release 1.0's from runs R16 and R17 at commit d1b33fe. Logic cells
 leave out buffers and ties; placed cells are sign-off's count of the final
 layout.
 
+Release 2.1's partition (run R23, commit a1fa6b6) reads setup +0.315 ns
+and hold +0.021 ns at sign-off, with 19,232 logic cells (20,693
+synthesized, 27,506 placed, the 905 new diodes among them), 53.5 mW and
+25.5 mW, and an IR drop of 0.051% and 0.038%. Its GDS passes the antenna
+check, two gate shapes of one clock gate's enable standing at 201. Its
+coverage and mutant figures are 2.0's. The top's figures follow once it
+is closed.
+
 | target | goal | release 2.0 (R22) | release 1.0 (R16, R17) |
 |---|---|---|---|
+| antenna ratio on the GDS, SRAM wire counted, a diode counted only from the metal that joins it (`make checks-antenna`) | at most 200 | partition: five SRAM input nets at 228 to 247 (R23, on the partition rebuilt at commit 9b17d9b); top: not run | not run |
 | sign-off verdict, both levels, both power cases | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
 | setup and hold at sign-off, yotei_eq, every mode and corner | 0 ns | setup +0.127 ns, hold +0.006 ns | setup +0.150 ns, hold +0.026 ns |
 | setup and hold at sign-off, yotei_top | 0 ns | setup +0.059 ns, hold +0.035 ns | setup +0.147 ns, hold +0.025 ns |
@@ -93,7 +121,26 @@ capture), each failing on its bad inputs; the hand-off views of R22
 (`make handoff`) and their SDC check (`make handoff-sdc-check`: worst slack and every port's slack agree within 0.1 ps in 16 mode and corner pairs); the worst-path table
 `runs/worst_paths_2_0.rst` (`make worst-paths`, from the release runs' folders; release 1.0's is `runs/worst_paths_1_0.rst`). `signoff/pending` is empty.
 
+Closed for release 2.1 so far (run R23, `runs/r23_release_2_1.rst`):
+the antenna diodes at every SRAM input and beside every gate that an SRAM
+output drives, at both levels; the antenna check `make checks-antenna`,
+which fails on its bad inputs (`make checks-selftest`) and on release
+2.0's partition; the partition laid out anew, signed off in both power
+cases with `--record` (renewing its rows of `runs/signoff.csv`) and again
+with the release bars, and passing the antenna check; CI (`.ci/run` with
+an empty HOME) at commit a1fa6b6, in 23 minutes.
+
 Open:
+- Release 2.0's partition GDS breaks the kit's antenna rule on five nets
+  into SRAM inputs, at 228 to 247 against 200 (R23). Release 2.1 mends it
+  but is not complete: its top is not closed. After the first ECO rounds
+  it read -0.003 ns of functional setup and -0.004 ns of capture hold on
+  the flow's extraction, and the flow gained a second functional and a
+  second capture round, which have not finished. The top's sign-off, its
+  antenna check on a final GDS, the own checks, the hand-off views and
+  the hand-off notes for 2.1 have not run.
+- The partition's antenna check lists two gate shapes of one clock gate's
+  enable at 201, within the 220 that stand.
 - The GDS carries no density fill, and the kit's density rules fail on it
   (release 1.0's trials in R17 give the figures; R22 ran no fill trial).
 - Power is an estimate at the typical corner from zero-delay activity.
@@ -134,10 +181,12 @@ its verdict SIGNOFF PASS signs the design off.
     make handoff         # hand-off views with a manifest, in build/handoff
     make handoff-sdc-check  # hand-off SDCs against the project's constraints
     make netlist-tests   # MBIST, capture, shift and reset on the final netlists
+    make checks-antenna  # the kit's antenna deck on both GDS, a diode counted only from the metal that joins it
     make sizing          # partition cell counts at TAPS 5 and 6
     make pictures        # layout pictures of the early run records
 
-Release 1.0 builds with the same commands at tag `v1.0`, and the 1.1 ECO
+Release 1.0 builds with the same commands at commit f6eb843, release 2.0 at
+commit 42f9aab, and the 1.1 ECO
 (`make alarm-gds`) at commit 4f258e0.
 `build/` holds every result and can be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
