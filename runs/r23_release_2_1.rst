@@ -136,6 +136,22 @@ previous stage's extraction. The capture stage's database was lost when
 the run was stopped to add them, so the capture stage runs again (at a
 fixed thread count it repeats exactly) before the new rounds.
 
+Antenna check on the top
+========================
+
+The top's database after its shift ECO stage (``5_5_shift_eco``) was
+written to a DEF and merged with the partition's GDS as the GDS stage
+does, and the antenna check ran on it in 38 minutes, four partitions and
+the two delay-line SRAMs included::
+
+   stands: gate at (510.86, 626.42) in cell yotei_eq: 201 on Metal4, against 200
+   stands: gate at (510.86, 624.72) in cell yotei_eq: 201 on Metal4, against 200
+   antenna_strict yotei_top: PASS, 2 gate shapes over 200, 2 of them at most 220, 8 markers
+
+The two shapes are the partition's clock gate seen above. The capture
+stage and the second rounds after it reroute a few nets, so the check
+has to run again on the final top.
+
 Sign-off
 ========
 

@@ -136,9 +136,11 @@ Open:
   but is not complete: its top is not closed. After the first ECO rounds
   it read -0.003 ns of functional setup and -0.004 ns of capture hold on
   the flow's extraction, and the flow gained a second functional and a
-  second capture round, which have not finished. The top's sign-off, its
-  antenna check on a final GDS, the own checks, the hand-off views and
-  the hand-off notes for 2.1 have not run.
+  second capture round, which have not finished. The antenna check
+  passed on the top after its shift ECO stage (the partition's two shapes
+  at 201 standing), but the top's sign-off, its antenna check on a final
+  GDS, the own checks, the hand-off views and the hand-off notes for 2.1
+  have not run.
 - The partition's antenna check lists two gate shapes of one clock gate's
   enable at 201, within the 220 that stand.
 - The GDS carries no density fill, and the kit's density rules fail on it
