@@ -20,15 +20,18 @@ Mend:
   228 to 247 against 200 once the SRAM's own wire and gates are counted
   and a diode counts only from the metal that joins it (R23). Sign-off
   and the router's antenna check do not see these ratios. Release 2.1's
-  partition passes that check (``make checks-antenna``), which joins the
-  project's own checks. It has not yet run on 2.1's final top.
+  partition and top pass that check (``make checks-antenna``), which
+  joins the project's own checks.
 
 The partition reads SIGNOFF PASS in both power cases, with the record
-and with the release bars (R23). The top is not yet closed: after the
-first ECO rounds it read -0.003 ns of functional setup and -0.004 ns of
-capture hold on the flow's extraction, and the flow gained a second
-functional and a second capture round for it. Release 2.0 stays the
-latest signed-off release until the top is signed off.
+and with the release bars (R23). The top fails sign-off in three checks
+(R23): one delay-line SRAM output drives 71.6 fF (at most 64 fF) because
+a diode placed before the repairs stayed on the SRAM's own net, one
+partition output misses capture hold at the fast corner by 0.005 ns, and
+one register-file port register has 0.667 ns of port skew (at most
+0.5 ns).
+Release 2.0 stays the latest signed-off release until the top is signed
+off.
 
 Release 2.0
 ===========

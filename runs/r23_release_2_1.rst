@@ -11,9 +11,12 @@ antenna deck on each level's GDS with a diode counted only from the metal
 layer that joins it to the gate. The build folder started empty. Stages
 ran on 4 threads to placement and on 8 from the clock tree on.
 
-.. image:: img/r23_eq_final.png
+.. image:: img/r23_top_final.png
 
-The final partition of R23.
+The final top of R23, which fails sign-off in two checks, and below it
+the final partition.
+
+.. image:: img/r23_eq_final.png
 
 Release 2.0's partition under the antenna rule
 ==============================================
@@ -131,10 +134,38 @@ read -0.003 ns::
 
 Neither miss is one that sign-off would pass, so the flow gains a second
 functional round and a second capture round after the capture stage
-(``5_7_func_eco`` and ``5_8_capture_eco``), each starting from the
-previous stage's extraction. The capture stage's database was lost when
-the run was stopped to add them, so the capture stage runs again (at a
-fixed thread count it repeats exactly) before the new rounds.
+(``5_7_func_eco`` and ``5_8_capture_eco``, commit a0ba6fc), each starting
+from the previous stage's extraction. The capture stage's database was
+lost when the run was stopped to add them, so the capture stage ran again
+and gave the same figures.
+
+The second functional round repaired to +0.094 ns, touched 21 nets and
+routed 9 again, and read +0.075 ns on its own extraction::
+
+   before: setup -0.003 ns
+   nets of new or moved cells: 21, wires removed: 9
+   after, func: setup 0.075 ns, hold 0.037 ns
+
+The second capture round read -0.005 ns of capture hold and found
+nothing to repair, so it copied its input. The endpoint is a register-file
+flop fed by a partition output across two scan groups' clocks::
+
+   Startpoint: u_eq3 (rising edge-triggered flip-flop clocked by scan_clk_eq3)
+   Endpoint: u_register_file.cfg_rdata_q[45]$_DFF_PN0_
+   u_eq3/cfg_rdata[9] -> hold13089 (sg13g2_dlygate4sd3_1) -> wire11987 (sg13g2_buf_4)
+   2.05 data required time, 2.04 data arrival time, slack -0.005 ns (fast)
+
+The final stage's own report then read setup +0.08 ns and hold +0.04 ns
+in func, and one capacitance miss at a delay-line SRAM output::
+
+   u_delay_line.g_macro[0].u_sram.u_macro/A_DOUT[48]    0.06    0.07   -0.01 (VIOLATED)
+
+That net holds the SRAM pin, a repair buffer (``wire12165``) and the diode
+(``macro_output_diode_33``) that the global-route stage had put beside
+the gate the pin then drove. The repairs after it buffered the net, so the
+diode stayed at the far end of the SRAM's own net and its wire loads the
+SRAM's output. Diodes beside the gates that a block output drives belong
+after the repairs, beside the gates that then load the block's pin.
 
 Antenna check on the top
 ========================
@@ -148,9 +179,11 @@ the two delay-line SRAMs included::
    stands: gate at (510.86, 624.72) in cell yotei_eq: 201 on Metal4, against 200
    antenna_strict yotei_top: PASS, 2 gate shapes over 200, 2 of them at most 220, 8 markers
 
-The two shapes are the partition's clock gate seen above. The capture
-stage and the second rounds after it reroute a few nets, so the check
-has to run again on the final top.
+The two shapes are the partition's clock gate seen above. The check ran
+again on the final top's GDS (``make checks-antenna-top``, 55 minutes
+beside two sign-off runs) with the same result::
+
+   antenna_strict yotei_top: PASS, 2 gate shapes over 200, 2 of them at most 220, 8 markers
 
 Sign-off
 ========
@@ -164,8 +197,10 @@ Sign-off
      - SIGNOFF PASS, 29 passed each
    * - ``yotei_eq`` func and shift, release bars
      - SIGNOFF PASS, 30 passed each
-   * - ``yotei_top``
-     - not run: the top is not closed
+   * - ``yotei_top`` func and shift, ``--record`` (commit a0ba6fc)
+     - FAIL in electrical, slack and clocks; 24 checks passed each, LVS
+       and routing among them; DRC and the last checks were still running
+       and were stopped, so no verdict line was written
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +232,25 @@ CI (``.ci/run`` on a clone of commit a1fa6b6, with an empty HOME) passed
 in 23 minutes, the new antenna self-tests included, while layout runs
 shared the machine.
 
+The top's three failing checks, in both power cases::
+
+   FAIL  electrical   29 of 37 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_delay_line.g_macro[0].u_sram.u_macro/A_DOUT[48] 71.6 fF (at most 64)
+   FAIL  slack        77 of 78 items passed
+         fail hold/capture/fast_1p32V_m40C: -0.004586 ns (at least 0), u_eq3/cfg_rdata[9] to u_register_file.cfg_rdata_q[45]$_DFF_PN0_/D; 1 of 6331 endpoints miss
+   FAIL  clocks       58 of 62 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.66688 ns (at most 0.5), u_register_file.cfg_rdata_q[22]$_DFF_PN0_/CLK at 4.464, mean 3.797; 1 of 171 port registers over
+         fail port_skew/shift/slow_1p08V_125C/scan_clk_top: 0.65394 ns (at most 0.6), the same register
+
+The capacitance miss comes from this run's flow, as told above. The
+capture hold miss is the one the second capture round read and did not
+repair. The port-skew miss is one register-file port register clocked
+0.67 ns after the mean, whose cause was not traced. A delay cell put in by ``insert_buffer -load_pins`` on that
+endpoint's net, in a scripted stage, is the next step, with the
+output-side diodes moved after the repairs.
+
 Not run
 =======
 
-The top's sign-off, the antenna check on a final top GDS, the own checks
-on both final databases, the hand-off views and their SDC check, and the
-worst-path table have not run on R23.
+The top's release-bar runs, the own checks on both final databases, the hand-off views and their SDC
+check, and the worst-path table have not run on R23.

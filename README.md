@@ -26,11 +26,15 @@ checks-antenna` now runs the kit's antenna deck that way on both levels'
 GDS. Release 2.1 is not complete. Its partition (commit a1fa6b6) reads
 SIGNOFF PASS in both power cases, with the record and with the release
 bars, and passes the antenna check with two gate shapes of one clock
-gate at 201, which stand. Its top is not yet closed: after the test
-modes' ECO stages it read -0.003 ns of functional setup and -0.004 ns of
-capture hold on the flow's extraction, and a second functional and a
-second capture round were added to the flow for it (run R23). Until the
-top is signed off, release 2.0 is the latest signed-off release.
+gate at 201, which stand. Its top (commit a0ba6fc, whose flow adds a
+second functional and a second capture ECO round) fails sign-off in
+three checks: 71.6 fF at one delay-line SRAM output (at most 64 fF),
+where a diode placed before the repairs loads the SRAM's own net,
+-0.005 ns of capture hold on one partition output at the fast corner,
+and 0.667 ns of port skew at one register-file port register (at most
+0.5 ns) (run R23).
+Until the top is signed off, release 2.0 is the latest signed-off
+release.
 
 **Release 2.0** is both levels laid out anew (run R22,
 `runs/r22_release_2_0.rst`) from RTL that holds the MSE alarm
@@ -127,20 +131,31 @@ output drives, at both levels; the antenna check `make checks-antenna`,
 which fails on its bad inputs (`make checks-selftest`) and on release
 2.0's partition; the partition laid out anew, signed off in both power
 cases with `--record` (renewing its rows of `runs/signoff.csv`) and again
-with the release bars, and passing the antenna check; CI (`.ci/run` with
+with the release bars, and passing the antenna check; the antenna check
+on release 2.1's final top; CI (`.ci/run` with
 an empty HOME) at commit a1fa6b6, in 23 minutes.
 
 Open:
 - Release 2.0's partition GDS breaks the kit's antenna rule on five nets
   into SRAM inputs, at 228 to 247 against 200 (R23). Release 2.1 mends it
-  but is not complete: its top is not closed. After the first ECO rounds
-  it read -0.003 ns of functional setup and -0.004 ns of capture hold on
-  the flow's extraction, and the flow gained a second functional and a
-  second capture round, which have not finished. The antenna check
-  passed on the top after its shift ECO stage (the partition's two shapes
-  at 201 standing), but the top's sign-off, its antenna check on a final
-  GDS, the own checks, the hand-off views and the hand-off notes for 2.1
-  have not run.
+  but is not complete, because its top fails sign-off in three checks
+  (R23, commit a0ba6fc):
+  - electrical: `u_delay_line.g_macro[0].u_sram.u_macro/A_DOUT[48]`
+    drives 71.6 fF at the slow corner (at most 64 fF). The global-route
+    stage puts the diodes beside the gates that an SRAM output drives
+    before the repairs, and the repair that buffered this net left the
+    diode and its wire on the SRAM's own net. The diodes of block
+    outputs belong after the repairs.
+  - slack: capture hold at the fast corner, -0.005 ns from `u_eq3/cfg_rdata[9]`
+    to `u_register_file.cfg_rdata_q[45]`, which the second capture round
+    read and did not repair.
+  - clocks: port skew of 0.667 ns at `u_register_file.cfg_rdata_q[22]`
+    (at most 0.5 ns in func, 0.654 ns against 0.6 ns in shift), whose
+    cause was not traced.
+  The antenna check passes on the final top (the partition's two shapes
+  at 201 standing). The top's sign-off runs were stopped during DRC
+  (LVS and routing had passed), and the top's release-bar runs, the own checks, the
+  hand-off views and the hand-off notes for 2.1 have not run.
 - The partition's antenna check lists two gate shapes of one clock gate's
   enable at 201, within the 220 that stand.
 - The GDS carries no density fill, and the kit's density rules fail on it
