@@ -116,7 +116,7 @@ $(TOP_BUILD)/%: export CELL_LIB_FAST := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V
 $(TOP_BUILD)/%: export MACRO_LIBS_FAST := $(SRAM_LIB_DIR)/$(TOP_MACRO)_fast_1p32V_m55C.lib $(TOP_EQ)/yotei_eq_fast.lib
 $(TOP_EQ)/yotei_eq_%.latency: $(TOP_EQ)/yotei_eq_%.lib ;
 
-TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 5_7_func_eco 5_8_capture_eco 5_9_signoff_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
+TOP_BACK_STAGES := $(foreach stage,5_1_cts 5_1_shift 5_2_route 5_3_droute 5_4_eco 5_5_shift_eco 5_6_capture_eco 5_7_func_eco 5_8_capture_eco 5_9_signoff_eco 5_10_signoff_eco 6_final,$(TOP_BUILD)/$(stage).hash $(TOP_BUILD)/$(stage).odb)
 $(TOP_BACK_STAGES): private export THREADS := 8
 
 .PHONY: top-cts
@@ -214,29 +214,41 @@ $(TOP_BUILD)/5_8_capture_eco.odb: $(TOP_BUILD)/5_8_capture_eco.hash
 # registers clocked far after the mean, hardened-block outputs at their
 # capacitance limit, and the diodes of hardened blocks after the repairs
 # (flow/top/signoff_eco.tcl). Run R23's top had one miss of each of the
-# first three kinds after 5_8_capture_eco.
+# first three kinds after 5_8_capture_eco. The second pass mends what the
+# first one's reroute moved: in the first trial (run R24) two nets routed
+# again came out shorter, and a register-file flop missed hold by 0.086 ns.
 .PHONY: top-signoff-eco
-top-signoff-eco: $(TOP_BUILD)/5_9_signoff_eco.odb
-SIGNOFF_ECO_SETTINGS := HOLD_MARGIN=0.03 HOLD_DELAY_CELL=sg13g2_dlygate4sd1_1 PORT_SKEW_NS=0.45 PORT_TAP_NS=0.15
+top-signoff-eco: $(TOP_BUILD)/5_10_signoff_eco.odb
+SIGNOFF_ECO_SETTINGS := HOLD_MARGIN=0.03 PORT_SKEW_NS=0.45 PORT_TAP_NS=-0.05 \
+  HOLD_DELAY_CELLS="sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.11 sg13g2_dlygate4sd3_1 0.22"
+SIGNOFF_ECO_INPUTS := flow/top/signoff_eco.tcl flow/top/signoff_eco_survey.tcl flow/scripts/diodes.tcl $(TOP_ECO_INPUTS)
+# A pass: its source stage, its stage and its tag
+define signoff_eco
+$(foreach mode,shift capture,$(call run_stage,env $(SIGNOFF_ECO_SETTINGS) MODE=$(mode) SURVEY_SOURCE=$(1) ECO_STAGE=$(2) \
+  $(OPENROAD) flow/top/signoff_eco_survey.tcl,$(TOP_BUILD)/$(2)_survey_$(mode).log)
+)
+$(call run_stage,env $(SIGNOFF_ECO_SETTINGS) ECO_SOURCE=$(1) ECO_STAGE=$(2) ECO_TAG=$(3) DROUTE_END_ITER=$(DROUTE_END_ITER) \
+  $(OPENROAD) flow/top/signoff_eco.tcl,$(TOP_BUILD)/$(2).log)
+$(foreach mode,func shift capture,$(call run_stage,env MODE=$(mode) ECO_STAGE=$(2) $(OPENROAD) flow/top/mode_eco_check.tcl,$(TOP_BUILD)/$(2)_$(mode).log)
+)
+touch $@
+endef
 $(TOP_BUILD)/5_9_signoff_eco.hash: $(TOP_BUILD)/5_8_capture_eco.odb FORCE
-	@$(STAGE_HASH) $@ $< flow/top/signoff_eco.tcl flow/top/signoff_eco_survey.tcl flow/scripts/diodes.tcl \
-	  $(TOP_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) DROUTE_END_ITER=$(DROUTE_END_ITER) $(SIGNOFF_ECO_SETTINGS)
-signoff_eco_survey = $(call run_stage,env $(SIGNOFF_ECO_SETTINGS) MODE=$(1) SURVEY_SOURCE=5_8_capture_eco $(OPENROAD) flow/top/signoff_eco_survey.tcl,$(TOP_BUILD)/5_9_signoff_eco_survey_$(1).log)
-signoff_eco_check = $(call run_stage,env MODE=$(1) ECO_STAGE=5_9_signoff_eco $(OPENROAD) flow/top/mode_eco_check.tcl,$(TOP_BUILD)/5_9_signoff_eco_$(1).log)
+	@$(STAGE_HASH) $@ $< $(SIGNOFF_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(SIGNOFF_ECO_SETTINGS)
 $(TOP_BUILD)/5_9_signoff_eco.odb: $(TOP_BUILD)/5_9_signoff_eco.hash
-	$(call signoff_eco_survey,shift)
-	$(call signoff_eco_survey,capture)
-	$(call run_stage,env $(SIGNOFF_ECO_SETTINGS) ECO_SOURCE=5_8_capture_eco DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/top/signoff_eco.tcl,$(TOP_BUILD)/5_9_signoff_eco.log)
-	$(call signoff_eco_check,func)
-	$(call signoff_eco_check,shift)
-	$(call signoff_eco_check,capture)
-	touch $@
+	$(call signoff_eco,5_8_capture_eco,5_9_signoff_eco,eco1)
+$(TOP_BUILD)/5_10_signoff_eco.hash: $(TOP_BUILD)/5_9_signoff_eco.odb FORCE
+	@$(STAGE_HASH) $@ $< $(SIGNOFF_ECO_INPUTS) THREADS=$(THREADS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(SIGNOFF_ECO_SETTINGS)
+$(TOP_BUILD)/5_10_signoff_eco.odb: $(TOP_BUILD)/5_10_signoff_eco.hash
+	$(call signoff_eco,5_9_signoff_eco,5_10_signoff_eco,eco2)
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_9_signoff_eco.odb FORCE
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_10_signoff_eco.odb FORCE
 	@$(STAGE_HASH) $@ $< flow/scripts/final.tcl flow/scripts/extract.tcl $(TOP_BACK_LOAD) $(KIT_DIR)/rcx_patterns.rules THREADS=$(THREADS)
 $(TOP_BUILD)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call run_stage,env FINAL_SOURCE=5_9_signoff_eco $(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
+	$(call run_stage,env FINAL_SOURCE=5_10_signoff_eco $(OPENROAD) flow/scripts/final.tcl,$(TOP_BUILD)/6_final.log)
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef: $(TOP_BUILD)/6_final.odb ;
 
 # GDS

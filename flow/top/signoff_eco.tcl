@@ -1,29 +1,36 @@
 # Sign-off ECO on the routed top: the checks that the mode rounds leave
 #
-# Reads the last mode round's database (ECO_SOURCE) with its functional
-# extraction, and mends four things that sign-off judges and the rounds
-# do not:
+# Reads a routed stage's database (ECO_SOURCE) with its functional
+# extraction, writes ECO_STAGE, and mends four things that sign-off judges
+# and the rounds do not. ECO_TAG sets the names of the cells and nets it
+# adds, so that a second pass on the first one's result adds its own:
 # - hold endpoints below the margin in func, shift or capture (the test
 #   modes' lists come from flow/top/signoff_eco_survey.tcl): a delay cell
-#   ahead of the pin, where the functional setup has room for it;
+#   ahead of the pin, the first of HOLD_DELAY_CELLS whose figure covers
+#   the shortfall, where the functional setup has room for it;
 #   repair_timing -hold can report such an endpoint and insert nothing;
 # - port registers whose clock arrives more than PORT_SKEW_NS after the
-#   mean at the slow corner (sign-off's port skew): the register moves
-#   up its clock branch to the first net that arrives within
-#   PORT_TAP_NS of the mean, and is placed beside that net's driver;
+#   mean at the slow corner (sign-off's port skew): the register gets a
+#   clock branch of its own, two buffers from the first net up its branch
+#   that arrives at most PORT_TAP_NS after the mean (a negative figure:
+#   before it), the first beside that net's driver and the second beside
+#   the register. Its data nets stay as they are;
 # - hardened-block outputs whose load is within 5% of their Liberty limit:
 #   a buffer beside the pin takes over the net's loads;
 # - the antenna diodes of hardened blocks: after the repairs, each SRAM
 #   input, and each gate that an SRAM or a partition output drives, has
 #   a diode beside it on its own net. A flow diode left far from any of
 #   these on its net moves to one that lacks a diode, or goes.
-# Only the nets of new, moved and resized cells are routed again.
+# Only the nets of new, moved and resized cells are routed again. A net
+# routed again can come out shorter than before and miss hold: the flow
+# runs a second pass on the first one's result.
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/route_antennas.tcl
 source $::env(FLOW_SCRIPTS)/diodes.tcl
 source /opt/signoff/sdc.tcl
 set source_stage $::env(ECO_SOURCE)
-set stage 5_9_signoff_eco
+set stage $::env(ECO_STAGE)
+set tag $::env(ECO_TAG)
 load_back_end_stage $::env(STAGE_DIR)/$source_stage.odb 1
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/$stage
@@ -124,27 +131,38 @@ dict for {name cell} $port_registers {
     note [format "%s: clock at %.3f ns, setup room %.3f ns too short for a %.3f ns earlier clock" $name $arrival $setup_room $shift]
     continue
   }
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-  set clock_iterm [$inst findITerm CLK]
-  $clock_iterm disconnect
-  $clock_iterm connect [$found getNet]
-  touch [$found getNet]
-  lassign [[$found getInst] getLocation] x y
-  $inst setLocation $x $y
-  note [format "%s: clock at %.3f ns, mean %.3f ns; now on %s at %.3f ns, placed by %s (setup room %.3f ns)" \
-    $name $arrival $mean [[$found getNet] getName] $driver_arrival [[$found getInst] getName] $setup_room]
+  # A strong buffer drives the long wire, a smaller one the register
   incr moved
+  set clock_iterm [$inst findITerm CLK]
+  touch [$clock_iterm getNet]
+  set tap_net [$found getNet]
+  touch $tap_net
+  set input $tap_net
+  foreach {role master place} [list tap sg13g2_buf_16 [[$found getInst] getLocation] \
+      leaf sg13g2_buf_8 [$inst getLocation]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_clock_${tag}_${role}_$moved]
+    set output [odb::dbNet_create $block port_clock_${tag}_${role}_net_$moved]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    touch $output
+    set input $output
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $input
+  note [format "%s: clock at %.3f ns, mean %.3f ns; a branch of its own from %s at %.3f ns (setup room %.3f ns)" \
+    $name $arrival $mean [$tap_net getName] $driver_arrival $setup_room]
 }
-note "port registers moved up their clock branch: $moved"
+note "port registers given a clock branch of their own: $moved"
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # Hold: delay cells
 set hold_margin $::env(HOLD_MARGIN)
 set endpoints {}
 foreach mode {shift capture} {
-  set list $::env(STAGE_DIR)/5_9_signoff_eco_$mode.hold
+  set list $::env(STAGE_DIR)/${stage}_$mode.hold
   if {![file exists $list]} {
     error "$list: the $mode survey is missing"
   }
@@ -173,7 +191,8 @@ foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
   if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
   dict lappend endpoints $name "func $slack"
 }
-set delay_cell $::env(HOLD_DELAY_CELL)
+# Delay cells with the shortfall each covers at the fast corner
+set delay_cells $::env(HOLD_DELAY_CELLS)
 set delays 0
 dict for {name misses} $endpoints {
   if {![dict exists $candidates $name]} {
@@ -185,16 +204,26 @@ dict for {name misses} $endpoints {
     note "$name: hold $misses; setup slack $setup ns leaves no room for a delay cell"
     continue
   }
+  set worst $hold_margin
+  foreach miss $misses {
+    set worst [expr {min($worst, [lindex $miss 1])}]
+  }
+  set need [expr {$hold_margin - $worst}]
+  set delay_cell ""
+  foreach {cell covers} $delay_cells {
+    set delay_cell $cell
+    if {$covers >= $need} break
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set old_net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   incr delays
   insert_buffer -buffer_cell $delay_cell -load_pins $pin \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name signoff_hold_$delays -net_name signoff_hold_net_$delays
+    -buffer_name signoff_${tag}_hold_$delays -net_name signoff_${tag}_hold_net_$delays
   touch $old_net
   touch [$iterm getNet]
-  note "$name: hold $misses; $delay_cell signoff_hold_$delays ahead of it"
+  note [format "%s: hold %s; %s ahead of it for %.3f ns" $name $misses $delay_cell $need]
 }
 note "delay cells: $delays"
 
@@ -219,10 +248,10 @@ foreach line [split $text "\n"] {
   incr buffered
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [dict get $block_outputs $name]] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name signoff_pin_buffer_$buffered -net_name signoff_pin_net_$buffered
+    -buffer_name signoff_${tag}_pin_buffer_$buffered -net_name signoff_${tag}_pin_net_$buffered
   touch $net
   touch [$iterm getNet]
-  note "$name: $cap pF against $cap_limit pF; sg13g2_buf_4 signoff_pin_buffer_$buffered beside the pin"
+  note "$name: $cap pF against $cap_limit pF; sg13g2_buf_4 beside the pin"
 }
 if {![regexp {max capacitance} $text]} {
   error "report_check_types gave no capacitance section"
@@ -236,10 +265,11 @@ note "block outputs buffered: $buffered"
 # router's antenna repair placed are left alone.
 set input_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set output_masters {RM_IHPSG13_1P_256x64_c2_bm_bist yotei_eq}
-set own_diode {^(macro_input_diode|macro_output_diode|output_diode|signoff_diode)_\d+$}
+set own_diode {^(macro_input_diode|macro_output_diode|output_diode|signoff_eco\d+_diode)_\d+$}
 # An SRAM's halo keeps a diode up to about 26 um from the pin it serves
 set near [expr {40 * $units}]
-set ::diode_count(signoff_diode) 0
+set diode_prefix signoff_${tag}_diode
+set ::diode_count($diode_prefix) 0
 set diodes_moved 0
 set diodes_removed 0
 proc distance {a b} {
@@ -303,8 +333,8 @@ dict for {name net} $block_nets {
       $diode setLocation {*}$place
       incr diodes_moved
     } else {
-      add_diode $net {*}$place signoff_diode
-      puts "diode signoff_diode_$::diode_count(signoff_diode) added on $name at $place"
+      add_diode $net {*}$place $::diode_prefix
+      puts "diode ${::diode_prefix}_$::diode_count($::diode_prefix) added on $name at $place"
     }
     lappend diode_places $place
     touch $net
@@ -316,7 +346,7 @@ dict for {name net} $block_nets {
     touch $net
   }
 }
-note "diodes: $::diode_count(signoff_diode) added, $diodes_moved moved, $diodes_removed removed"
+note "diodes: $::diode_count($diode_prefix) added, $diodes_moved moved, $diodes_removed removed"
 
 detailed_placement
 check_placement -verbose

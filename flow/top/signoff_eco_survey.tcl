@@ -2,9 +2,9 @@
 #
 # MODE names the constraints (shift or capture), SURVEY_SOURCE the stage
 # whose database and whose extraction in that mode are read. Every
-# register data pin and partition input whose hold slack at either corner
-# is below the stage's margin is written to STAGE/5_9_signoff_eco_MODE.hold,
-# one line each: the pin and its slack in ns. The ECO stage reads the
+# register data pin and hardened-block input whose hold slack at either
+# corner is below HOLD_MARGIN is written to ECO_STAGE_MODE.hold in the
+# stage folder, one line each: the pin and its slack in ns. The ECO stage reads the
 # lists of these modes beside its own functional one, since one session
 # holds one mode's constraints.
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -35,7 +35,7 @@ foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
   if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
   lappend found [list [get_full_name $pin] $slack]
 }
-set list [open $::env(STAGE_DIR)/5_9_signoff_eco_$mode.hold w]
+set list [open $::env(STAGE_DIR)/$::env(ECO_STAGE)_$mode.hold w]
 foreach entry [lsort -real -index 1 $found] {
   puts $list [format "%s %.4f" {*}$entry]
 }
