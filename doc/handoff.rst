@@ -509,8 +509,9 @@ Both levels read SIGNOFF PASS in both power cases with the release bars
        diode only from the metal that joins it (R23, on this release's
        partition rebuilt at commit 9b17d9b)
      - Release 2.0's GDS must not go to tape-out as it is. Release 2.1
-       puts a diode at every SRAM input, and its partition passes the
-       check (``make checks-antenna``); its top is not yet signed off.
+       puts a diode at every SRAM input, and its partition and top pass
+       the check (``make checks-antenna``, R23 and R24); its top has no
+       sign-off verdict yet.
    * - antenna on wires to partition inputs
      - worst ratio 117.3 of 200 (58.7%, ``u_eq2/in_bin[0]``), own check
        on R22

@@ -6,12 +6,15 @@ Release 2.1 (in preparation)
 ============================
 
 Release 2.1 is release 2.0's RTL, bench and constraints laid out anew
-(run R23, the partition's layout and sign-off at commit a1fa6b6) with antenna
-diodes where the router cannot judge the wire: at every SRAM input, and
-beside every gate that an SRAM output drives, at both levels, besides the
-diodes that release 2.0 had beside the gates of the partition's inputs
-and of the partition outputs at the top. Function, floorplan, the
-partition's pins and the interface's ports are release 2.0's.
+(run R23, the partition's layout and sign-off at commit a1fa6b6; run R24,
+the top's last stages at commit 3ba1280) with antenna diodes where the
+router cannot judge the wire: at every SRAM input, and beside every gate
+that an SRAM output drives, at both levels, besides the diodes that
+release 2.0 had beside the gates of the partition's inputs and of the
+partition outputs at the top. At the top, the diodes are set again after
+all repairs, so that each stands beside a gate on the net it serves.
+Function, floorplan, the partition's pins and the interface's ports are
+release 2.0's.
 
 Mend:
 
@@ -24,14 +27,24 @@ Mend:
   joins the project's own checks.
 
 The partition reads SIGNOFF PASS in both power cases, with the record
-and with the release bars (R23). The top fails sign-off in three checks
-(R23): one delay-line SRAM output drives 71.6 fF (at most 64 fF) because
-a diode placed before the repairs stayed on the SRAM's own net, one
-partition output misses capture hold at the fast corner by 0.005 ns, and
-one register-file port register has 0.667 ns of port skew (at most
-0.5 ns).
+and with the release bars (R23). The top ends with two sign-off ECO
+passes (R24) that buffer a delay-line SRAM output which drove 71.6 fF
+(at most 64 fF) through 280 um of wire, give a register-file port
+register that was clocked 0.667 ns after the mean (at most 0.5 ns) a
+clock branch of its own, and put delay cells at the hold endpoints that
+were short. Its sign-off runs (R24) passed every check that finished,
+with setup +0.076 ns and hold +0.037 ns, and were stopped during DRC, so
+the top has no verdict yet. Its GDS passes the antenna check.
 Release 2.0 stays the latest signed-off release until the top is signed
 off.
+
+Known limitation:
+
+- The partition places its diodes beside the gates that its SRAM outputs
+  drive before its repairs, and has no pass that sets them again after
+  them: in R23's partition, 21 repair buffers that an SRAM output drives
+  have no diode within 40 um. The antenna check passes on the partition
+  and on the top with these nets as they are.
 
 Release 2.0
 ===========

@@ -273,6 +273,17 @@ figures are estimates.
      - 0 router markers
      - 7,195,430
 
+   * - :doc:`r24_top_signoff_eco`
+     - yotei_top
+     - R23's top through two sign-off ECO passes to GDS, sign-off in both power cases
+     - 3ba1280
+     - +0.076 (flow's extraction, func)
+     - 0
+     - +0.037 (func), +0.052 (capture), +0.061 (shift); flow's extraction
+     - 0
+     - 0 router markers
+     - 7,195,430
+
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
 ``synth_logic.rpt``). Hold is judged only once the clock tree is built.
@@ -303,5 +314,6 @@ counts leave out buffers and tie cells (``make sizing``,
    r21_alarm_eco_rerun
    r22_release_2_0
    r23_release_2_1
+   r24_top_signoff_eco
    worst_paths_1_0
    worst_paths_2_0

@@ -13,7 +13,7 @@ ran on 4 threads to placement and on 8 from the clock tree on.
 
 .. image:: img/r23_top_final.png
 
-The final top of R23, which fails sign-off in two checks, and below it
+The final top of R23, which fails sign-off in three checks, and below it
 the final partition.
 
 .. image:: img/r23_eq_final.png
@@ -160,12 +160,13 @@ in func, and one capacitance miss at a delay-line SRAM output::
 
    u_delay_line.g_macro[0].u_sram.u_macro/A_DOUT[48]    0.06    0.07   -0.01 (VIOLATED)
 
-That net holds the SRAM pin, a repair buffer (``wire12165``) and the diode
-(``macro_output_diode_33``) that the global-route stage had put beside
-the gate the pin then drove. The repairs after it buffered the net, so the
-diode stayed at the far end of the SRAM's own net and its wire loads the
-SRAM's output. Diodes beside the gates that a block output drives belong
-after the repairs, beside the gates that then load the block's pin.
+That net holds the SRAM pin, a repair buffer (``wire12165``) and the
+diode (``macro_output_diode_33``) beside that buffer. The buffer stands
+280 um from the pin, and the wire between them is 66.9 fF of the
+71.6 fF at the slow corner; the diode's pin is 1.1 fF. The functional
+rounds' ``repair_design`` left the net as it was. Run R24
+(``r24_top_signoff_eco``) traces the three misses and mends them in a
+sign-off ECO stage.
 
 Antenna check on the top
 ========================
@@ -242,12 +243,11 @@ The top's three failing checks, in both power cases::
          fail port_skew/func/slow_1p08V_125C/clk: 0.66688 ns (at most 0.5), u_register_file.cfg_rdata_q[22]$_DFF_PN0_/CLK at 4.464, mean 3.797; 1 of 171 port registers over
          fail port_skew/shift/slow_1p08V_125C/scan_clk_top: 0.65394 ns (at most 0.6), the same register
 
-The capacitance miss comes from this run's flow, as told above. The
-capture hold miss is the one the second capture round read and did not
-repair. The port-skew miss is one register-file port register clocked
-0.67 ns after the mean, whose cause was not traced. A delay cell put in by ``insert_buffer -load_pins`` on that
-endpoint's net, in a scripted stage, is the next step, with the
-output-side diodes moved after the repairs.
+The capacitance miss is the long wire told above. The capture hold
+miss is the one the second capture round read and did not repair. The
+port-skew miss is one register-file port register clocked 0.67 ns after
+the mean. Run R24 gives the causes of all three and the stage that
+mends them.
 
 Not run
 =======

@@ -16,23 +16,28 @@ delay-line SRAMs on end in the two west corners with the west ports
 between them, and the top's own logic east of them.
 
 **Release 2.1** is release 2.0's RTL, bench and constraints laid out
-anew (run R23, `runs/r23_release_2_1.rst`) with an antenna diode at every
-SRAM input and beside every gate that an SRAM output drives, at both
-levels. Release 2.0's partition GDS breaks the kit's antenna rule on five
-nets into SRAM inputs, at ratios of 228 to 247 against 200 once the
-SRAM's own wire is counted and a diode counts only from the metal that
-joins it; sign-off does not check this. The own check `make
-checks-antenna` now runs the kit's antenna deck that way on both levels'
-GDS. Release 2.1 is not complete. Its partition (commit a1fa6b6) reads
-SIGNOFF PASS in both power cases, with the record and with the release
-bars, and passes the antenna check with two gate shapes of one clock
-gate at 201, which stand. Its top (commit a0ba6fc, whose flow adds a
-second functional and a second capture ECO round) fails sign-off in
-three checks: 71.6 fF at one delay-line SRAM output (at most 64 fF),
-where a diode placed before the repairs loads the SRAM's own net,
--0.005 ns of capture hold on one partition output at the fast corner,
-and 0.667 ns of port skew at one register-file port register (at most
-0.5 ns) (run R23).
+anew (runs R23 and R24, `runs/r23_release_2_1.rst`,
+`runs/r24_top_signoff_eco.rst`) with an antenna diode at every SRAM
+input and beside every gate that an SRAM output drives, at both levels.
+Release 2.0's partition GDS breaks the kit's antenna rule on five nets
+into SRAM inputs, at ratios of 228 to 247 against 200 once the SRAM's
+own wire is counted and a diode counts only from the metal that joins
+it; sign-off does not check this. The own check `make checks-antenna`
+now runs the kit's antenna deck that way on both levels' GDS. Release
+2.1 is not complete. Its partition (commit a1fa6b6) reads SIGNOFF PASS
+in both power cases, with the record and with the release bars, and
+passes the antenna check with two gate shapes of one clock gate at 201,
+which stand. Its top failed sign-off in R23 in three checks; the flow
+now ends the top with two sign-off ECO passes (commit 3ba1280, run R24)
+that mend all three in the flow's own extraction: a buffer beside the
+SRAM pin that drove 71.6 fF, a clock branch of its own for the port
+register that was 0.667 ns late (0.320 ns in the flow's extraction), and delay cells at the
+hold endpoints. They also set the top's diodes after the repairs.
+In R24's sign-off runs of the top (`--record`, both power cases), every
+check that finished passed, electrical, slack, clocks, LVS and routing
+among them (setup +0.076 ns, hold +0.037 ns), and the antenna check
+passes on its GDS; DRC had not finished when the runs were stopped at
+the session's end, so the top has no verdict yet.
 Until the top is signed off, release 2.0 is the latest signed-off
 release.
 
@@ -125,37 +130,36 @@ capture), each failing on its bad inputs; the hand-off views of R22
 (`make handoff`) and their SDC check (`make handoff-sdc-check`: worst slack and every port's slack agree within 0.1 ps in 16 mode and corner pairs); the worst-path table
 `runs/worst_paths_2_0.rst` (`make worst-paths`, from the release runs' folders; release 1.0's is `runs/worst_paths_1_0.rst`). `signoff/pending` is empty.
 
-Closed for release 2.1 so far (run R23, `runs/r23_release_2_1.rst`):
+Closed for release 2.1 so far (runs R23 and R24,
+`runs/r23_release_2_1.rst`, `runs/r24_top_signoff_eco.rst`):
 the antenna diodes at every SRAM input and beside every gate that an SRAM
 output drives, at both levels; the antenna check `make checks-antenna`,
 which fails on its bad inputs (`make checks-selftest`) and on release
 2.0's partition; the partition laid out anew, signed off in both power
 cases with `--record` (renewing its rows of `runs/signoff.csv`) and again
-with the release bars, and passing the antenna check; the antenna check
-on release 2.1's final top; CI (`.ci/run` with
-an empty HOME) at commit a1fa6b6, in 23 minutes.
+with the release bars, and passing the antenna check; the top's three
+sign-off misses of R23, each traced and mended by the two sign-off ECO
+passes (`flow/top/signoff_eco.tcl`), which also set the top's diodes
+again after its repairs; the antenna check on R24's final top; CI
+(`.ci/run` with an empty HOME) at commit 3ba1280, in 42 minutes beside
+two sign-off runs.
 
 Open:
 - Release 2.0's partition GDS breaks the kit's antenna rule on five nets
   into SRAM inputs, at 228 to 247 against 200 (R23). Release 2.1 mends it
-  but is not complete, because its top fails sign-off in three checks
-  (R23, commit a0ba6fc):
-  - electrical: `u_delay_line.g_macro[0].u_sram.u_macro/A_DOUT[48]`
-    drives 71.6 fF at the slow corner (at most 64 fF). The global-route
-    stage puts the diodes beside the gates that an SRAM output drives
-    before the repairs, and the repair that buffered this net left the
-    diode and its wire on the SRAM's own net. The diodes of block
-    outputs belong after the repairs.
-  - slack: capture hold at the fast corner, -0.005 ns from `u_eq3/cfg_rdata[9]`
-    to `u_register_file.cfg_rdata_q[45]`, which the second capture round
-    read and did not repair.
-  - clocks: port skew of 0.667 ns at `u_register_file.cfg_rdata_q[22]`
-    (at most 0.5 ns in func, 0.654 ns against 0.6 ns in shift), whose
-    cause was not traced.
-  The antenna check passes on the final top (the partition's two shapes
-  at 201 standing). The top's sign-off runs were stopped during DRC
-  (LVS and routing had passed), and the top's release-bar runs, the own checks, the
-  hand-off views and the hand-off notes for 2.1 have not run.
+  but is not complete.
+- Release 2.1's top (commit 3ba1280, run R24) has no sign-off verdict:
+  its runs in both power cases were stopped during DRC, after 27 checks
+  had passed in each and none had failed. The top's release-bar runs,
+  the own checks on the final databases, the hand-off views and notes
+  for 2.1 and the worst-path table have not run on it. `runs/signoff.csv`
+  keeps R22's top rows.
+- The partition sets its diodes beside the gates that its SRAM outputs
+  drive before its repairs, and has no pass that sets them again: in
+  R23's partition, 21 repair buffers that an SRAM output drives have no
+  diode within 40 um. The antenna check passes on both levels with these
+  nets as they are. The top's sign-off ECO passes set the top's diodes
+  again after its repairs.
 - The partition's antenna check lists two gate shapes of one clock gate's
   enable at 201, within the 220 that stand.
 - The GDS carries no density fill, and the kit's density rules fail on it
