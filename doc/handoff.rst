@@ -510,8 +510,8 @@ Both levels read SIGNOFF PASS in both power cases with the release bars
        partition rebuilt at commit 9b17d9b)
      - Release 2.0's GDS must not go to tape-out as it is. Release 2.1
        puts a diode at every SRAM input, and its partition and top pass
-       the check (``make checks-antenna``, R23 and R24); its top has no
-       sign-off verdict yet.
+       the check (``make checks-antenna``, R23 and R24), and both levels
+       read SIGNOFF PASS; its hand-off views have not been written yet.
    * - antenna on wires to partition inputs
      - worst ratio 117.3 of 200 (58.7%, ``u_eq2/in_bin[0]``), own check
        on R22

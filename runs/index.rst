@@ -275,13 +275,13 @@ figures are estimates.
 
    * - :doc:`r24_top_signoff_eco`
      - yotei_top
-     - R23's top through two sign-off ECO passes to GDS, sign-off in both power cases
+     - R23's top through two sign-off ECO passes to GDS, antenna check, sign-off in both power cases with the record bars
      - 3ba1280
-     - +0.076 (flow's extraction, func)
+     - +0.076 (sign-off)
      - 0
-     - +0.037 (func), +0.052 (capture), +0.061 (shift); flow's extraction
+     - 0.037 (sign-off)
      - 0
-     - 0 router markers
+     - 0 router markers, DRC and LVS pass
      - 7,195,430
 
 Areas include macros, and the top's includes the four partitions. Cell

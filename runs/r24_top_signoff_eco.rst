@@ -152,8 +152,8 @@ Sign-off
 ========
 
 ``signoff run signoff/yotei_top.toml --record``, in the functional and in
-the shift power case, side by side on the final GDS of commit 3ba1280.
-Every check that finished passed, in both runs::
+the shift power case, side by side on the final GDS of commit 3ba1280,
+each in about 83 minutes::
 
    PASS  electrical   37 of 37 items passed
          note: antenna diodes count as capacitance, and not as fanout
@@ -161,30 +161,37 @@ Every check that finished passed, in both runs::
    PASS  clocks       62 of 62 items passed
    PASS  lvs          11 of 11 items passed
    PASS  routing      6 of 6 items passed, 3827 s
+   PASS  drc          3 of 3 items passed, 4660 s
+   SIGNOFF PASS yotei_top-func: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS yotei_top-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-27 checks passed in each run (frozen and rebuilt do not apply). DRC was
-still running when the runs were stopped at the session's end, so no
-verdict line was written, and ``runs/signoff.csv`` keeps R22's top rows.
-The worst slacks, from the runs' timing folders (``sta.tsv``):
+The runs renewed the top's rows of ``runs/signoff.csv``. Figures
+(``build/signoff/yotei_top-func/report.json`` and the shift run's):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - R24
-     - R23
-   * - setup, func at slow
-     - +0.076 ns
-     - +0.08 ns (flow's final report)
-   * - hold, func and mbist at fast
-     - +0.037 ns
-     - +0.04 ns (flow's final report)
+     - R22 (release 2.0)
+   * - setup, hold (worst of every mode and corner)
+     - +0.076 ns, +0.037 ns
+     - +0.059 ns, +0.035 ns
    * - hold, capture at fast
      - +0.052 ns
-     - -0.0046 ns (sign-off)
-   * - hold, shift at fast
-     - +0.061 ns
-     - +0.061 ns (flow)
+     - -0.0046 ns in R23
+   * - port skew, clk at slow
+     - 0.442 ns (limit 0.5)
+     - 0.447 ns
+   * - placed cells of the top, cell area
+     - 21,298; 396,194 um2
+     - 20,320; 389,586 um2
+   * - power, functional and shift (estimates)
+     - 248.8 mW, 129.6 mW
+     - 248.3 mW, 129.4 mW
+   * - static IR drop, functional and shift
+     - 0.697%, 0.382%
+     - 0.696%, 0.384%
 
 CI (``.ci/run`` on a clone of commit 3ba1280, with an empty HOME) passed
 in 42 minutes beside the two sign-off runs.
@@ -192,6 +199,5 @@ in 42 minutes beside the two sign-off runs.
 Not run
 =======
 
-The top's sign-off verdict (DRC had not finished), the release-bar runs,
-the own checks on the final databases, the hand-off views and notes for
-release 2.1 and the worst-path table.
+The top's release-bar runs, the own checks on the final databases, the
+hand-off views and notes for release 2.1 and the worst-path table.

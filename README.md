@@ -33,13 +33,13 @@ that mend all three in the flow's own extraction: a buffer beside the
 SRAM pin that drove 71.6 fF, a clock branch of its own for the port
 register that was 0.667 ns late (0.320 ns in the flow's extraction), and delay cells at the
 hold endpoints. They also set the top's diodes after the repairs.
-In R24's sign-off runs of the top (`--record`, both power cases), every
-check that finished passed, electrical, slack, clocks, LVS and routing
-among them (setup +0.076 ns, hold +0.037 ns), and the antenna check
-passes on its GDS; DRC had not finished when the runs were stopped at
-the session's end, so the top has no verdict yet.
-Until the top is signed off, release 2.0 is the latest signed-off
-release.
+Both of the top's sign-off runs in R24 (`--record`, functional and shift
+power cases) read SIGNOFF PASS (setup +0.076 ns, hold +0.037 ns, port
+skew 0.442 ns against 0.5 ns), and the antenna check passes on its GDS.
+Release 2.1 is not yet complete: the top's release-bar runs, the own
+checks on the final databases, and the hand-off views and notes for 2.1
+have not run. Until they have, release 2.0 is the latest complete
+release, and its GDS must not go to tape-out as it is.
 
 **Release 2.0** is both levels laid out anew (run R22,
 `runs/r22_release_2_0.rst`) from RTL that holds the MSE alarm
@@ -140,20 +140,20 @@ cases with `--record` (renewing its rows of `runs/signoff.csv`) and again
 with the release bars, and passing the antenna check; the top's three
 sign-off misses of R23, each traced and mended by the two sign-off ECO
 passes (`flow/top/signoff_eco.tcl`), which also set the top's diodes
-again after its repairs; the antenna check on R24's final top; CI
-(`.ci/run` with an empty HOME) at commit 3ba1280, in 42 minutes beside
-two sign-off runs.
+again after its repairs; the top signed off in both power cases with
+`--record` (R24); the antenna check on R24's final top; CI (`.ci/run`
+with an empty HOME) at commit 3ba1280, in 42 minutes beside two sign-off
+runs.
 
 Open:
 - Release 2.0's partition GDS breaks the kit's antenna rule on five nets
   into SRAM inputs, at 228 to 247 against 200 (R23). Release 2.1 mends it
   but is not complete.
-- Release 2.1's top (commit 3ba1280, run R24) has no sign-off verdict:
-  its runs in both power cases were stopped during DRC, after 27 checks
-  had passed in each and none had failed. The top's release-bar runs,
-  the own checks on the final databases, the hand-off views and notes
-  for 2.1 and the worst-path table have not run on it. `runs/signoff.csv`
-  keeps R22's top rows.
+- Release 2.1's top (commit 3ba1280, run R24) reads SIGNOFF PASS with
+  `--record` in both power cases (renewing its rows of
+  `runs/signoff.csv`), but its release-bar runs, the own checks on the
+  final databases, the hand-off views and notes for 2.1 and the
+  worst-path table have not run.
 - The partition sets its diodes beside the gates that its SRAM outputs
   drive before its repairs, and has no pass that sets them again: in
   R23's partition, 21 repair buffers that an SRAM output drives have no
