@@ -23,8 +23,8 @@ Release 2.0's partition GDS breaks the kit's antenna rule on five nets
 into SRAM inputs, at ratios of 228 to 247 against 200 once the SRAM's
 own wire is counted and a diode counts only from the metal that joins
 it; sign-off does not check this. The own check `make checks-antenna`
-now runs the kit's antenna deck that way on both levels' GDS. Release
-2.1 is not complete. Its partition (commit a1fa6b6) reads SIGNOFF PASS
+now runs the kit's antenna deck that way on both levels' GDS. Its
+partition (commit a1fa6b6) reads SIGNOFF PASS
 in both power cases, with the record and with the release bars, and
 passes the antenna check with two gate shapes of one clock gate at 201,
 which stand. Its top failed sign-off in R23 in three checks; the flow
