@@ -10,8 +10,9 @@ plan (S1 to S5) found five more cases, which were fixed in the specification
 before the RTL was written. The state column gives each finding as judged
 on the final runs of release 1.0 (R16, and R17, which rebuilt R16's
 databases exactly), and the figures in it are release 1.0's. Release 2.0
-is laid out anew at both levels and signed off in run R22, where the
-bench, every sign-off check and the project's own checks passed.
+is laid out anew at both levels and signed off in run R22, and release
+2.1, with the same RTL and bench, in run R25; in both the bench, every
+sign-off check and the project's own checks passed.
 
 .. list-table::
    :header-rows: 1

@@ -12,12 +12,12 @@ function is in the Yotei-RDC specification, the ports and registers in the
 Yotei-RDC interface, and what the neighbouring blocks must provide in the
 Integration notes.
 
-These notes go with release 2.0 (run R22). Measured figures come from run
-R22, in which both levels were laid out anew from the release's RTL in an
-empty build folder, signed off in both power cases and written out as the
-views of the release. A figure from an earlier run names it. Values that
-the scripts or the constraints set are called design values. The last
-section lists every open item with its figure.
+These notes go with release 2.1 (run R25). Measured figures come from run
+R25, in which both levels were built from the release's files in an empty
+build folder, signed off in both power cases with the release bars and
+written out as the views of the release. A figure from an earlier run
+names it. Values that the scripts or the constraints set are called design
+values. The last section lists every open item with its figure.
 
 Views
 =====
@@ -34,7 +34,7 @@ whether the checkout had local changes, the run name and the SHA-256 of
 every source and view. ``make handoff-sdc-check`` reads each hand-off SDC
 and the project's SDC of its mode on the hand-off netlist and SPEF at the
 slow and fast corners, and requires the same worst slack and the same slack
-at every port. On the views of run R22 it reads::
+at every port. On the views of run R25 it reads::
 
    handoff_sdc: PASS, worst slack and every port's slack agree within 0.1 ps in 16 mode and corner pairs (worst slack apart by 0.049 ps at most)
 
@@ -56,11 +56,11 @@ in R0, with their lower-left corners at (850.08, 98.28) um for ``u_eq0``,
 Floorplan, gives the reasons.
 
 The partition routes signals from Metal2 to Metal5, with its pins on
-Metal4, and nothing of it lies above TopMetal1 (R22 routing check). Its
+Metal4, and nothing of it lies above TopMetal1 (R25 routing check). Its
 grid is Metal1 rails, Metal5 straps 1.6 um wide on a 22.68 um pitch over
 the north SRAM only, and TopMetal1 straps 2.2 um wide on a 30 um pitch,
 which are its supply pins. Its abstract blocks Metal1 to TopMetal1 over
-x 7.68 to 1206.385 um and y 0 to 960.75 um (R22 abstract) and leaves
+x 7.68 to 1206.385 um and y 0 to 960.75 um (R25 abstract) and leaves
 TopMetal2 open.
 
 The top routes signals up to TopMetal1, with its pins on Metal3 (west) and
@@ -115,7 +115,7 @@ of their names.
 Every signal pin of ``yotei_eq`` is on its south edge, on Metal4, 0.3 um
 wide and 1.0 um deep, at a pitch of 8.64 um, with ``clk`` at the middle
 (x = 604.80 um from the partition's lower-left corner) and ``rst_n`` next
-east of it (R22 abstract). West of ``clk`` lie, from x = 293.76 um,
+east of it (R25 abstract). West of ``clk`` lie, from x = 293.76 um,
 ``in_bin``, ``in_data``, ``in_frame``, ``in_valid`` and ``out_data``. East
 of ``rst_n`` lie, up to x = 1149.12 um, ``cfg_ack``, ``cfg_addr``,
 ``cfg_drained``, ``cfg_rdata``, ``cfg_req``, ``cfg_wdata``, ``cfg_we``,
@@ -152,32 +152,32 @@ registers, measured from the clock pin.
      - slow
      - typical
      - fast
-   * - ``clk`` at the top (R22)
-     - 3.823 ns
-     - 2.395 ns
-     - 1.618 ns
-   * - ``aclk`` at the top (R22)
-     - 4.115 ns
-     - 2.573 ns
-     - 1.754 ns
-   * - ``tck`` at the top (R22)
-     - 0.447 ns
-     - 0.281 ns
-     - 0.189 ns
-   * - ``clk`` inside a partition, from its own clock pin (R22)
-     - 1.872 ns
-     - 1.179 ns
-     - 0.793 ns
-   * - spread of the five scan groups (R22)
+   * - ``clk`` at the top (R25)
+     - 3.798 ns
+     - 2.376 ns
+     - 1.603 ns
+   * - ``aclk`` at the top (R25)
+     - 3.972 ns
+     - 2.489 ns
+     - 1.705 ns
+   * - ``tck`` at the top (R25)
+     - 0.450 ns
+     - 0.284 ns
      - 0.192 ns
+   * - ``clk`` inside a partition, from its own clock pin (R25)
+     - 1.874 ns
+     - 1.181 ns
+     - 0.794 ns
+   * - spread of the five scan groups (R25)
+     - 0.284 ns
      -
-     - 0.071 ns
+     - 0.094 ns
 
 The specification's 0.3 ns bounds the groups' mean insertion delays, not
 the window over which each group's edge arrives at its flops. With the
-tester's 4 ns stagger, the windows of the two closest groups are 2.632 ns
-apart in shift at the slow corner and 3.364 ns at the fast corner (R22).
-Against the required 2 ns, that leaves 0.63 ns at slow for skew between
+tester's 4 ns stagger, the windows of the two closest groups are 2.498 ns
+apart in shift at the slow corner and 3.300 ns at the fast corner (R25).
+Against the required 2 ns, that leaves 0.498 ns at slow for skew between
 the tester's scan-clock pins.
 
 Port budgets
@@ -223,16 +223,16 @@ registered at the block's edge (Yotei-RDC interface, section Top ports).
 Both ends of every partition port are registered, so the partition and the
 top each have half the period, 3.636 ns in func and mbist and 10.0 ns in
 shift and capture, again from the mean clock arrival, with 22 fF on every
-partition output. In R22 the partition's worst output has 1.958 ns of
-setup slack at the slow corner, and the port registers are within 0.159 ns
-of their mean clock arrival in the partition and within 0.447 ns in the
+partition output. In R25 the partition's worst output has 1.961 ns of
+setup slack at the slow corner, and the port registers are within 0.154 ns
+of their mean clock arrival in the partition and within 0.442 ns in the
 top, against a limit of 0.5 ns in the functional modes and 0.6 ns in the
 scan modes.
 
 The worst setup slack at sign-off, over every mode and corner, is
-+0.127 ns for the partition and +0.059 ns for the top (func and mbist,
-slow, R22). The worst hold slack is +0.006 ns for the partition (func and
-mbist, fast) and +0.035 ns for the top (shift, fast, R22).
++0.315 ns for the partition and +0.076 ns for the top (func and mbist,
+slow, R25). The worst hold slack is +0.021 ns for the partition and
++0.037 ns for the top (func and mbist, fast, R25).
 
 Resets
 ======
@@ -250,7 +250,7 @@ because its release is timed against tck. At power-up we apply all three.
 The AXI slave holds its ready outputs low until the core reset has ended
 on its side, so the host needs no wait of its own, and an access in the
 first cycle after either reset ends is answered normally (bench run
-``resets`` and the ``core_reset_port`` phase, R22).
+``resets`` and the ``core_reset_port`` phase, R25).
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +271,10 @@ first cycle after either reset ends is answered normally (bench run
    * - scan shift
      - Every flop except the test access port's.
      - The SRAM contents, since scan mode holds the SRAM enables low
-       (bench run ``shift``, R22).
+       (bench run ``shift``, R25).
    * - MBIST
      - Every SRAM word. After a complete run every weight reads 0 (bench
-       run ``mbist``, R22).
+       run ``mbist``, R25).
      - Every register except MBIST_STATUS.
 
 So after a scan test the block needs ``rst_n`` and ``aresetn`` before
@@ -293,7 +293,7 @@ eight a group. Group 0 is the top (chains 0 to 7) and group p + 1 is
 head flop in the top, clocked with its group and balanced to the
 partition's flops, so it is one flop longer at the top's ports than inside
 the partition. Counted at the top's ports, the top's chains hold 373 flops
-(366 in the last) and each partition's 334 (R22). A load or unload
+(366 in the last) and each partition's 334 (R25). A load or unload
 therefore takes 373 shift cycles.
 
 For shift the tester holds ``rst_n``, ``aresetn`` and ``trst_n`` inactive
@@ -323,7 +323,7 @@ between the tester's clock pins. ``scan_en`` is constant in the timing of
 each mode, so it changes a whole shift period clear of any scan clock edge.
 The final-netlist capture test drops ``scan_en``, waits 20 ns, pulses the
 chosen group once, waits 20 ns and raises ``scan_en`` again before the
-unload. On the netlists of run R22 each of the five single-group captures
+unload. On the netlists of run R25 each of the five single-group captures
 matched an evaluation of the synthesized netlist, and the four stopped
 groups came back unchanged.
 
@@ -354,14 +354,14 @@ tck cycles, then shifts MBIST_STATUS and reads its word until DONE is set.
 
 A run takes 2,568 clk cycles (18.7 us) from the accepted start to DONE
 (Yotei-RDC specification, section Test access port and MBIST). In the
-final-netlist test on the netlists of run R22, all 14 SRAMs passed from
+final-netlist test on the netlists of run R25, all 14 SRAMs passed from
 both start sources. In each partition the first clk cycle with
 ``mbist_done`` high came 2,571 cycles after the cycle in which
 ``mbist_start`` was high. DONE was read 2,578 clk cycles after the
 register start and 2,888 after the port start, polling included. The
 bench, polling back to back, reads DONE 2,584 clk cycles after the start's
-response (R22). A run cut short by scan mode ends with FAIL and fail map
-0x3F, and the next run passes (bench run ``mbist``, R22).
+response (R25). A run cut short by scan mode ends with FAIL and fail map
+0x3F, and the next run passes (bench run ``mbist``, R25).
 
 Test access port
 ----------------
@@ -410,7 +410,7 @@ east of its ground tap. From the rails, TopMetal2 straps 8 um wide
 run south over every partition supply strap and over the top's own
 TopMetal1 straps, with vias along their length, so the lower row is fed on
 TopMetal2. Positions and widths are design values. The table gives the
-current of each tap in the two peak cases at sign-off (R22, summed from
+current of each tap in the two peak cases at sign-off (R25, summed from
 the IR analysis's grid currents by ``flow/scripts/tap_currents.py``), the
 sustained workload with all tracks streaming and adaptation running, and
 random-fill shift with all five scan clocks at 50 MHz.
@@ -424,34 +424,34 @@ random-fill shift with all five scan clocks at 50 MHz.
      - shift, VDD and VSS
    * - 1, logic column
      - 450.04 to 470.04; 405.04 to 445.04
-     - 35.5 mA, 27.3 mA
-     - 22.9 mA, 18.2 mA
+     - 35.3 mA, 28.1 mA
+     - 22.8 mA, 18.6 mA
    * - 2, west partitions
      - 1198.48 to 1218.48; 1132.48 to 1172.48
-     - 45.2 mA, 42.3 mA
-     - 22.9 mA, 21.9 mA
+     - 45.5 mA, 42.0 mA
+     - 23.1 mA, 21.7 mA
    * - 3, west partitions
      - 1798.28 to 1818.28; 1737.28 to 1777.28
-     - 44.0 mA, 44.3 mA
-     - 22.1 mA, 22.2 mA
+     - 44.2 mA, 44.2 mA
+     - 22.2 mA, 22.2 mA
    * - 4, east partitions
      - 2468.08 to 2488.08; 2402.08 to 2442.08
-     - 43.2 mA, 46.3 mA
-     - 20.9 mA, 22.7 mA
+     - 43.3 mA, 46.3 mA
+     - 21.0 mA, 22.7 mA
    * - 5, east partitions
      - 3067.88 to 3087.88; 3006.88 to 3046.88
-     - 38.8 mA, 46.6 mA
-     - 18.8 mA, 22.8 mA
+     - 38.9 mA, 46.7 mA
+     - 18.9 mA, 22.8 mA
 
-The block draws 248.3 mW in the functional case and 129.4 mW in shift, of
-which each partition takes 53.4 mW and 25.5 mW (R22). Power is taken at
+The block draws 248.8 mW in the functional case and 129.6 mW in shift, of
+which each partition takes 53.5 mW and 25.5 mW (R25). Power is taken at
 the typical corner from zero-delay activity, which leaves out glitch power,
 so these figures are estimates.
 Inside, each partition takes its supply on 40 TopMetal1 straps a net,
 2.2 um wide over the full height on a 30 um pitch, VDD from x = 14.58 um
-and VSS from x = 29.58 um (R22 abstract). The partition's sign-off does not
-give the current of each strap. Its total at 1.20 V is 44.5 mA in the
-functional case and 21.2 mA in shift, from the power of R22.
+and VSS from x = 29.58 um (R25 abstract). The partition's sign-off does not
+give the current of each strap. Its total at 1.20 V is 44.6 mA in the
+functional case and 21.3 mA in shift, from the power of R25.
 
 The static IR-drop limit is 2% at 1.25 times the peak power, that is 1.6%
 at the power that sign-off simulates. Because the drops of the two levels
@@ -466,11 +466,11 @@ TopMetal1 straps and the top at its taps.
      - limit
      - functional, VDD and VSS
      - shift, VDD and VSS
-   * - ``yotei_eq`` (R22)
+   * - ``yotei_eq`` (R25)
      - 0.2%
-     - 0.059% (worst of both nets)
+     - 0.051% (worst of both nets)
      - 0.038% (worst of both nets)
-   * - ``yotei_top`` (R22)
+   * - ``yotei_top`` (R25)
      - 1.4%
      - 0.68%, 0.70%
      - 0.34%, 0.38%
@@ -479,7 +479,7 @@ Open items
 ==========
 
 Both levels read SIGNOFF PASS in both power cases with the release bars
-(R22), and the sign-off pending list is empty. The items below stay open.
+(R25), and the sign-off pending list is empty. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +489,7 @@ Both levels read SIGNOFF PASS in both power cases with the release bars
      - what the chip must do
    * - density fill
      - the kit's density deck on release 1.0's partition GDS (R17 trial,
-       not repeated on 2.0): Metal2 12.9%, Metal3 16.2%, Metal4 13.1%,
+       not repeated since): Metal2 12.9%, Metal3 16.2%, Metal4 13.1%,
        Metal5 4.1% against a 35% minimum, TopMetal1 14.3% and TopMetal2 0%
        against 25%; the best of three fill attempts reaches Metal2 27.0%,
        Metal3 28.0%, Metal4 38.0%, Metal5 45.9%, TopMetal1 14.3%,
@@ -500,21 +500,26 @@ Both levels read SIGNOFF PASS in both power cases with the release bars
        Metal2, Metal3 and under the TopMetal1 straps. Its capacitance is
        not in the SPEF.
    * - power
-     - 248.3 mW functional, 129.4 mW in shift (R22)
+     - 248.8 mW functional, 129.6 mW in shift (R25)
      - Estimates at the typical corner without glitch power; the supply
        taps and the IR drop rest on them.
-   * - antenna at the partition's SRAM inputs
-     - five nets into the coefficient SRAMs' address and BIST address
-       pins at 228 to 247 against 200, counting the SRAM's own wire and a
-       diode only from the metal that joins it (R23, on this release's
-       partition rebuilt at commit 9b17d9b)
-     - Release 2.0's GDS must not go to tape-out as it is. Release 2.1
-       puts a diode at every SRAM input, and its partition and top pass
-       the check (``make checks-antenna``, R23 and R24), and both levels
-       read SIGNOFF PASS; its hand-off views have not been written yet.
+   * - antenna ratio with each SRAM's own wire counted and a diode
+       counted only from the metal that joins it
+     - two gate shapes of one clock gate's enable in the partition
+       (``g_reader[0].u_fir.u_line_gate``) at 201 against 200; every
+       other gate of both levels at most 200 (``make checks-antenna``,
+       R25)
+     - Nothing: a ratio up to 220 may stand. Release 2.0's GDS breaks
+       this rule on five nets into the partition's SRAM inputs (228 to
+       247) and must not be used; these views supersede it.
+   * - diodes at SRAM-output repair buffers in the partition
+     - 21 repair buffers that an SRAM output drives have no diode within
+       40 um (R23's partition, which R25 built again with equal figures)
+     - Nothing: the antenna check above passes with these nets as they
+       are.
    * - antenna on wires to partition inputs
-     - worst ratio 117.3 of 200 (58.7%, ``u_eq2/in_bin[0]``), own check
-       on R22
+     - worst ratio 168.63 of 200 (84.3%, ``u_eq0/in_data[0]``), own
+       check on R25
      - Nothing: these wires lie inside the block. The partition's
        abstract has no gate area, so sign-off's antenna check at the top
        skips them, and ``make checks-partition-antenna`` checks them with

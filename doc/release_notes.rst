@@ -2,51 +2,61 @@
 Release notes
 =============
 
-Release 2.1 (in preparation)
-============================
+Release 2.1
+===========
 
-Release 2.1 is release 2.0's RTL, bench and constraints laid out anew
-(run R23, the partition's layout and sign-off at commit a1fa6b6; run R24,
-the top's last stages at commit 3ba1280) with antenna diodes where the
-router cannot judge the wire: at every SRAM input, and beside every gate
-that an SRAM output drives, at both levels, besides the diodes that
-release 2.0 had beside the gates of the partition's inputs and of the
-partition outputs at the top. At the top, the diodes are set again after
-all repairs, so that each stands beside a gate on the net it serves.
-Function, floorplan, the partition's pins and the interface's ports are
-release 2.0's.
+Release 2.1 is release 2.0's RTL, bench and constraints laid out with
+antenna diodes where the router cannot judge the wire: at every SRAM
+input, and beside every gate that an SRAM output drives, at both levels,
+besides the diodes beside the gates of the partition's inputs and of
+the partition outputs at the top. The top's flow ends with two sign-off
+ECO passes (``5_9_signoff_eco`` and ``5_10_signoff_eco``) that put delay
+cells at short hold endpoints, give a late port register a clock branch
+of its own, buffer a hardened-block output near its capacitance limit
+beside its pin, and set the top's diodes again after these repairs, so
+that each stands beside a gate on the net it serves. Function,
+floorplan, the partition's pins and the interface's ports are release
+2.0's. The RTL, bench, constraints and flow are those of commit 3ba1280;
+run R25 built both levels from an empty build folder at commit b106b4f,
+which differs from it only in documents, and signed them off there.
 
 Mend:
 
 - Release 2.0's partition GDS breaks the kit's antenna rule on five nets
   into the coefficient SRAMs' address and BIST address pins, at ratios of
   228 to 247 against 200 once the SRAM's own wire and gates are counted
-  and a diode counts only from the metal that joins it (R23). Sign-off
-  and the router's antenna check do not see these ratios. Release 2.1's
-  partition and top pass that check (``make checks-antenna``), which
-  joins the project's own checks.
+  and a diode counts only from the metal that joins it. Sign-off and the
+  router's antenna check do not see these ratios. The GDS of both levels
+  of release 2.1 pass that check (``make checks-antenna``, R25), which is
+  one of the project's own checks. Release 2.1 supersedes release 2.0,
+  whose GDS must not go to tape-out.
 
-The partition reads SIGNOFF PASS in both power cases, with the record
-and with the release bars (R23). The top ends with two sign-off ECO
-passes (R24) that buffer a delay-line SRAM output which drove 71.6 fF
-(at most 64 fF) through 280 um of wire, give a register-file port
-register that was clocked 0.667 ns after the mean (at most 0.5 ns) a
-clock branch of its own, and put delay cells at the hold endpoints that
-were short. The top reads SIGNOFF PASS in both power cases with the
-record bars (R24: setup +0.076 ns, hold +0.037 ns), and its GDS passes
-the antenna check. Its release-bar runs, the own checks and the
-hand-off views of release 2.1 have not run yet.
+Both levels read SIGNOFF PASS in the functional and the shift power case
+with the release bars (R25), and every run's figures equal its rows of
+``runs/signoff.csv``. The README's table gives every target against
+2.0's and 1.0's figures.
 
-Known limitation:
+Known limitations:
 
 - The partition places its diodes beside the gates that its SRAM outputs
   drive before its repairs, and has no pass that sets them again after
-  them: in R23's partition, 21 repair buffers that an SRAM output drives
-  have no diode within 40 um. The antenna check passes on the partition
-  and on the top with these nets as they are.
+  them: 21 repair buffers that an SRAM output drives have no diode
+  within 40 um. The antenna check passes on the partition and on the top
+  with these nets as they are.
+- Two gate shapes of one clock gate's enable in the partition stand at
+  an antenna ratio of 201, within the 220 that may stand.
+- As in release 2.0: the sum of a window is at most 2^29, so a limit of
+  16,384 or more never sets an alarm; at W = 0 only perfect squares
+  occur; the ID register still reads 0x5954_0100, so firmware cannot
+  tell 2.1 from 2.0; the GDS carries no density fill, and the kit's
+  density rules fail on it; power figures are estimates at the typical
+  corner from zero-delay activity.
 
-Release 2.0
-===========
+Release 2.0 (superseded)
+========================
+
+Release 2.1 supersedes release 2.0, whose partition GDS breaks the
+kit's antenna rule (last item below) and must not go to tape-out.
 
 Release 2.0 lays out both levels anew from RTL that holds the MSE alarm
 and the mends of four RTL defects (run R22, commit 42f9aab for the

@@ -3,7 +3,7 @@
 HANDOFF_RUN ?= unrecorded
 
 # Release
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
 

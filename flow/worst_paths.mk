@@ -4,7 +4,7 @@
 # WORST_PATHS_JOBS at a time (about 3 minutes at 2).
 WORST_PATHS := build/worst_paths
 WORST_PATHS_JOBS ?= 2
-WORST_PATHS_RELEASE := 2.0
+WORST_PATHS_RELEASE := 2.1
 WORST_PATHS_RUNS := $(addprefix build/signoff/,yotei_eq-func yotei_eq-shift yotei_top-func yotei_top-shift)
 
 # The table committed with the run records is a copy of this one.

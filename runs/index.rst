@@ -283,6 +283,26 @@ figures are estimates.
      - 0
      - 0 router markers, DRC and LVS pass
      - 7,195,430
+   * - :doc:`r25_release_2_1`
+     - yotei_eq
+     - built from an empty folder, release bars, own checks, hand-off views (release 2.1)
+     - b106b4f
+     - +0.315 (sign-off)
+     - 0
+     - 0.021 (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 1,170,506
+   * - :doc:`r25_release_2_1`
+     - yotei_top
+     - built from an empty folder, release bars, own checks, hand-off views (release 2.1)
+     - b106b4f
+     - +0.076 (sign-off)
+     - 0
+     - 0.037 (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 7,195,430
 
 Areas include macros, and the top's includes the four partitions. Cell
 counts leave out buffers and tie cells (``make sizing``,
@@ -315,5 +335,7 @@ counts leave out buffers and tie cells (``make sizing``,
    r22_release_2_0
    r23_release_2_1
    r24_top_signoff_eco
+   r25_release_2_1
    worst_paths_1_0
    worst_paths_2_0
+   worst_paths_2_1

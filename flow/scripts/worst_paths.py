@@ -37,6 +37,25 @@ READINGS = {
         "register port input budget (7.3 ns) and two hold delay cells",
     ("yotei_top", "hold", "s_axi_awaddr[10]", "u_axi_slave.awaddr_q[10]$_DFF_P_/D"):
         "register port hold at zero input delay, aclk flop 0.30 ns after the mean arrival",
+    ("yotei_eq", "setup", "position_phase[5]$_DFF_P_", "u_interp.g_reader[0].term3[6]$_DFF_P_/D"):
+        "interpolator phase select into a term's XNOR chain, through nine rebuffer cells (0.90 ns) of repair",
+    ("yotei_eq", "hold", "u_coeff.g_update[7].current[9]$_DFF_P_", "u_coeff.g_macro[2].u_sram.u_macro/A_DIN[21]"):
+        "SRAM data-input hold at fast against a flop wired straight to the pin",
+    ("yotei_eq", "setup", "cfg_req", "cfg_wdata_q[9]$_DFFE_PN0P_/D"):
+        "partition port budget (cfg_req, 10 ns input delay) and its fan-out buffers",
+    ("yotei_eq", "hold", "cfg_wdata[10]", "cfg_wdata_q[10]$_DFFE_PN0P_/D"):
+        "partition input hold at zero input delay, through the flop's enable mux",
+    ("yotei_top", "setup", "u_register_file.window_address[13]$_DFFE_PN0P_", "acknowledge_data[6]$_DFFE_PN0P_/D"):
+        "register read-back select, an sg13g2_a22oi_1 driving 175 fF (2.07 ns)",
+    ("yotei_top", "hold", "bist_write_data[0]$_DFFE_PN0P_",
+     "u_delay_line.g_macro[0].u_sram.u_macro/A_BIST_DIN[63]"):
+        "delay-line SRAM BIST data hold (0.33 ns at fast) against a flop and two buffers",
+    ("yotei_top", "setup", "s_axi_wdata[11]", "u_axi_slave.wdata_q[11]$_DFF_P_/D"):
+        "register port input budget and two hold delay cells (1.29 ns)",
+    ("yotei_top", "hold", "u_mbist_control.u_engine.captured[7]$_DFF_P_", "u_delay_line.capture[7]$_DFF_P_/SCD"):
+        "scan hop from Q straight to the next flop's scan input",
+    ("yotei_top", "hold", "u_eq3", "u_register_file.cfg_rdata_q[44]$_DFF_PN0_/D"):
+        "partition output into a top register across two scan groups' clocks, behind one delay cell",
 }
 
 
