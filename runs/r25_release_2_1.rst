@@ -19,7 +19,8 @@ Layout
 ======
 
 The partition went from synthesis to GDS in 46 minutes (detailed route
-18, the ECO stage 21). Each stage's figures equal R23's: 65 diodes at
+18, the ECO stage 21). Every figure that R23 records for it came out
+equal: 65 diodes at
 the input ports' loads, 648 at the SRAM inputs and 192 at the SRAM
 outputs' loads, 62 SRAM input drivers resized, -0.16 ns of setup on the
 global route's estimate, 0 markers and 0 antenna violations after the
@@ -30,13 +31,14 @@ detailed route, and the ECO stage::
 
 The top went from synthesis to GDS in 155 minutes: the clock tree 12,
 detailed route 36 (with the router's antenna repair and a second route),
-the five mode rounds 58 and the two sign-off ECO passes 33. Each stage's
-figures equal those of R23 (to ``5_8_capture_eco``) and R24 (the two
-passes): 144 diodes beside the gates that the partitions drive, 560 at
-the delay-line SRAMs' inputs and 130 beside the gates that their outputs
-drive, -0.08 ns of setup on the global route's estimate, 39 nets that the
-router's antenna check found after the first detailed route and 49 diodes
-that its repair put in, and then::
+the five mode rounds 58 and the two sign-off ECO passes 33. Every figure
+that R23 (to ``5_8_capture_eco``) and R24 (the two passes) record for
+these stages came out equal: 144 diodes beside the gates that the
+partitions drive, 560 at the delay-line SRAMs' inputs and 130 beside the
+gates that their outputs drive, -0.08 ns of setup on the global route's
+estimate, 39 nets that the router's antenna check found after the first
+detailed route (its repair put in 49 diodes, a figure R23 does not
+record), and then::
 
    5_4_eco check, func: setup -0.003 ns, hold 0.036 ns
    5_5_shift_eco check, shift: setup 10.266 ns, hold 0.061 ns
@@ -177,5 +179,7 @@ IR folder (functional: 207.2 mA a rail; shift: 107.9 mA).
 CI
 ==
 
-CI (``.ci/run`` on a clone of commit b106b4f, with an empty HOME) passed
-in 13 minutes beside the layout runs.
+CI (``.ci/run`` on a clone with an empty HOME) passed at commit b106b4f
+in 13 minutes beside the layout runs, and at commit af2df55, which adds
+this record, the new worst-path readings and the release defaults, in
+13 minutes.
